@@ -1,0 +1,307 @@
+Skomer-EYE interface
+====================
+
+This document states everything that can be seen at the ports of ``skomer_eye``
+and of its hardened partition ``eye_slice``. It is written to verify from. Times
+are counted in port cycles of ``clk``. Port cycle *t* is the period that ends
+with rising edge *t*, and an input present in port cycle *t* is sampled on edge
+*t*. The filter size ``TAPS`` is a parameter of both levels (6 unless stated,
+4 to 8 accepted), and ``H = TAPS / 2`` below.
+
+Top ports
+---------
+
+=========================  =====  =========  ===========  ================================================
+Port                       Dir    Clock      Edge         Content
+=========================  =====  =========  ===========  ================================================
+``clk``                    in                south        core clock, 941 ps
+``rst_n``                  in     async      west         core reset, active low
+``smp_in_data[319:0]``     in     ``clk``    west         32 ten-bit samples, sample 0 in bits 9:0 is oldest
+``smp_in_valid``           in     ``clk``    west         the sample word is valid
+``rec_in_data[191:0]``     in     ``clk``    west         8 record lanes of 24 bits, lane *i* in bits 24i+23:24i
+``rec_in_valid[7:0]``      in     ``clk``    west         lane *i* holds a record
+``smp_out_data[319:0]``    out    ``clk``    east         pass-through samples
+``smp_out_valid``          out    ``clk``    east         pass-through valid
+``lnk_clk``                in                east         readout link clock, 2.0 ns, asynchronous to ``clk``
+``lnk_rst_n``              in     async      east         link reset, active low
+``lnk_data[63:0]``         out    ``lnk_clk`` east        readout beat
+``lnk_valid``              out    ``lnk_clk`` east        a beat is offered
+``lnk_last``               out    ``lnk_clk`` east        the offered beat ends a frame
+``lnk_ready``              in     ``lnk_clk`` east        the receiver takes the offered beat
+``test_mode``              in     static     south        0 in functional operation
+``scan_en``                in     ``clk``    south        scan shift enable, 0 in functional operation
+``scan_in[19:0]``          in     ``clk``    south        scan chain inputs
+``scan_out[19:0]``         out    ``clk``    south        scan chain outputs
+=========================  =====  =========  ===========  ================================================
+
+Samples are two's complement. Sample *j* of a word is ``smp_in_data[10j+9:10j]``.
+Scan chains 2i and 2i + 1 pass through slice *i*. Chains 16 to 18 are the top's
+``clk`` registers and chain 19 its ``lnk_clk`` registers.
+
+Pass-through
+------------
+
+``smp_out_data`` and ``smp_out_valid`` in port cycle *t* + 4 equal
+``smp_in_data`` and ``smp_in_valid`` of port cycle *t*. The latency is fixed at
+4 cycles and does not depend on the control state. ``smp_out_valid`` is 0 while
+the core logic is in reset and for the 4 cycles after it, until the first
+accepted word arrives.
+
+Records
+-------
+
+Each lane with ``rec_in_valid[i]`` set holds one record. Bit 23 is its kind.
+
+UI record (bit 23 = 0)
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+9:0      ``start``   UI start in the word of this cycle, in 1/32 sample (sample index in 9:5, fraction in 4:0)
+17:10    ``length``  UI length in 1/32 sample
+22:18                ignored
+=======  ==========  =========================================================
+
+Command record (bit 23 = 1)
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+15:0     ``data``    register write data
+19:16    ``addr``    register address
+22:20    ``op``      1 start, 2 stop, 3 clear, 4 sweep, 5 sweep with clear, 6 register write
+=======  ==========  =========================================================
+
+Opcodes 0 and 7 are unknown. In each cycle only the command in the
+lowest-numbered valid lane that holds a command is considered. Every other
+command record of that cycle is ignored and counted, whatever its opcode. A
+considered command with an unknown opcode, a register write to an unknown
+address, and a command that the current state does not accept are ignored and
+counted as well. A command takes effect from the next port cycle, so all records
+of its own cycle are handled under the old state.
+
+Registers
+---------
+
+Registers are written by command 6 and only in the stopped state. Data bits
+that a register does not use are ignored.
+
+=====  ==========  ===========================================  ==================
+Addr   Name        Fields                                       Reset value
+=====  ==========  ===========================================  ==================
+0      ``dwell``   15:0 cycles per base phase (0 acts as 1)     64
+1      ``offset``  9:0 level offset, two's complement            0
+2      ``band``    6:0 low level, 14:8 high level                low 60, high 67
+3      ``window``  4:0 first time bin, 12:8 last time bin        first 0, last 31
+=====  ==========  ===========================================  ==================
+
+The registers hold their values through a link reset and return to the reset
+values on ``rst_n``.
+
+Control states
+--------------
+
+The state of port cycle *t* decides how the records of cycle *t* are handled.
+
+=============  ================================  =========================  ==============================  ================================================
+State          Entered on                        UI records                 Accepted commands               Left
+=============  ================================  =========================  ==============================  ================================================
+clearing       ``rst_n`` release, or clear       dropped and counted        none                            after 160 cycles, to stopped
+stopped        end of clearing, drain or sweep   dropped and counted        start, clear, sweep, write      on an accepted command
+running        start                             dispatched                 stop, sweep                     on stop or sweep, to draining
+draining       stop or sweep in running          dropped and counted        none                            after 32 cycles, to stopped or sweeping
+sweeping       sweep in stopped, or after drain  dropped and counted        none                            when the link takes the trailer, or an abort ends
+=============  ================================  =========================  ==============================  ================================================
+
+The transitions are exact in port cycles. A clear accepted in cycle *t* makes
+cycles *t* + 1 to *t* + 160 clearing and *t* + 161 stopped. A stop accepted in
+cycle *t* makes *t* + 1 to *t* + 32 draining and *t* + 33 stopped. A sweep
+accepted in running in cycle *t* makes *t* + 1 to *t* + 32 draining and
+*t* + 33 sweeping, and one accepted in stopped makes *t* + 1 sweeping. A start
+accepted in cycle *t* makes *t* + 1 running. The end of sweeping depends on the
+link and its synchronizers. The state is stopped from 3 to 8 cycles after the
+``lnk_clk`` edge on which the trailer is taken.
+
+Dispatch
+--------
+
+A UI record in lane *i* of a running cycle *t* goes to slice *i* unless it is
+rejected. It is rejected and counted when its length lies outside 112 to 160
+(3.5 to 5.0 samples), or when its window touches a word whose
+``smp_in_valid`` was 0. The window of a record with start sample
+``s = start[9:5]`` covers samples ``s - (H - 1)`` to ``s + H + 5`` of the
+record's word, which is ``TAPS + 5`` samples. A negative index lies in the word
+of cycle *t* - 1 and an index above 31 in the word of cycle *t* + 1. So the
+words of cycles *t* - 1, *t* and *t* + 1 must be valid as far as the window
+reaches into them. A word of a cycle in which the block was in reset counts as
+invalid.
+
+Base phase
+----------
+
+The base phase *p* of a running cycle is ``floor(n / dwell) mod 8``, where *n*
+counts the running cycles since the start command (the first running cycle has
+*n* = 0). Each UI takes the *p* of its own cycle, so a phase step never splits a
+UI. Every start begins again at *p* = 0.
+
+Points and counters
+-------------------
+
+A dispatched UI gives four points, *k* = 0 to 3. With ``f0 = start[4:0]``,
+``L = length`` and ``q = p + 8k``,
+
+::
+
+    pos   = f0 + floor(q * L / 32)        1/32 sample from sample s
+    o     = pos[7:5]                      0 to 5
+    f     = pos[4:0]
+    acc   = sum over j = 0 .. TAPS-1 of  c(f, j) * w[o + j]
+    y     = (acc + 128) >>> 8
+    v     = y + offset
+    level = clip((v >>> 3) + 64, 0, 127)
+
+where ``w[m]`` is sample ``s - (H - 1) + m`` of the window and ``>>>`` an
+arithmetic shift. The coefficients ``c(f, j)`` are the signed table of the
+design's coefficient generator, described in the plan under the filter. Point
+*k* counts in time bin ``b = 8k + p`` at ``level``. A counter holds 16 bits and
+saturates at 65,535. Each slice has its own 4,096 counters, 32 time bins by
+128 levels, and the sweep adds the eight copies.
+
+Hits on one counter in consecutive cycles, or in any cycles, count exactly. The
+order in which two points of different UIs reach the same counter is free,
+because only the total is seen.
+
+Readout frame
+-------------
+
+A sweep sends one frame of 2,130 beats. The beat carries ``lnk_last`` only on
+the trailer.
+
+=================  ======  ===================================================
+Beat               Count   Content
+=================  ======  ===================================================
+header             1       counts and flags, below
+eye                2,048   for each level 0 to 127 and each bin pair, the sums of two bins
+level histogram    64      after the eye beats of each odd level
+crossing           16      crossing bins 2m (31:0) and 2m + 1 (63:32)
+trailer            1       total and sequence number, below
+=================  ======  ===================================================
+
+For each level *l* the 16 eye beats carry bins 0 and 1, then 2 and 3, up to 30
+and 31, with the even bin in bits 31:0 and the odd bin in bits 63:32. A sum is
+the total of the eight slices' counters, zero-extended from 19 bits. After the
+16 beats of an odd level *l*, a level beat carries the level histogram of
+*l* - 1 in bits 31:0 and of *l* in bits 63:32. The level histogram of a level is
+the sum of its bins from ``window`` first to last, and 0 when first is above
+last. Crossing bin *b* is the sum of bin *b* over the levels from ``band`` low to
+high, and 0 when low is above high.
+
+Header
+
+=======  ====================================================================
+Bits     Content
+=======  ====================================================================
+15:0     UI records dropped because the state was not running
+31:16    UI records rejected in running (length or invalid samples)
+47:32    command records ignored
+55:48    sequence number, 0 for the first frame after ``rst_n``
+56       abort, the previous sweep was aborted by a link reset
+57       clear, this sweep clears the counters behind the read
+63:58    0
+=======  ====================================================================
+
+The three counts saturate at 65,535. They cover the port cycles after the
+previous sweep command up to and including the cycle of this frame's sweep
+command, or since the end of ``rst_n`` for the first frame. Records in cycles
+in which the block is in reset are not counted.
+
+Trailer
+
+=======  ====================================================================
+Bits     Content
+=======  ====================================================================
+31:0     total of the frame's 4,096 sums, modulo 2^32
+39:32    sequence number
+40       clear
+63:41    0
+=======  ====================================================================
+
+A sweep with clear leaves every counter at zero. The eye of a frame is the count
+of every point dispatched since the last clear, subject to saturation in each
+slice.
+
+Link
+----
+
+A beat is transferred on a rising edge of ``lnk_clk`` with ``lnk_valid`` and
+``lnk_ready`` both 1. Once offered, a beat and its ``lnk_last`` stay unchanged
+until taken. ``lnk_valid`` may rise without ``lnk_ready``, and the block never
+waits for ``lnk_ready`` before offering. The link may stall for any time, and
+the sweep then waits. Beats are never lost or repeated except as the resets
+below say.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers, and each must last at least 20 ns. If ``rst_n`` rises between
+edges *n* - 1 and *n* of ``clk``, the block samples its ``clk`` inputs from edge
+*n* + 2 on. That cycle is the first of the 160 clearing cycles. ``lnk_rst_n``
+is released the same way on ``lnk_clk``.
+
+``rst_n`` alone clears all core state, the counters and the registers, ends any
+sweep and empties the readout buffer. The link side is not reset. A beat that is
+offered stays offered until it is taken. If a frame was open, that is its header
+was taken and its trailer was not, the link then sends one abort beat of all
+ones with ``lnk_last`` set, and only after it the header of a new frame.
+
+``lnk_rst_n`` alone holds ``lnk_valid`` low and empties the readout buffer.
+Accumulation goes on. A sweep whose first counter read has not yet happened
+waits until the link is out of reset and sends its whole frame then. A link
+reset that begins after the first read and before the link takes the trailer
+aborts the sweep. An aborted sweep with clear still reads and zeroes the
+remaining words without sending them, and an aborted sweep without clear stops
+reading. Either then passes to stopped after 32 more cycles. The next header
+carries the abort flag.
+
+With both resets together, each side follows its own reset and the frame is
+simply dropped.
+
+A beat is not offered while the link side is in reset, and ``smp_out_valid`` is
+0 while the core is in reset. No input is accepted in either case.
+
+Slice ports
+-----------
+
+The top drives every slice input from a register and takes every slice output
+into a register. The slice registers every port.
+
+========================  =====  ============================================================
+Port                      Dir    Content
+========================  =====  ============================================================
+``clk``                   in     core clock
+``rst_n``                 in     synchronous reset, active low, from a top register
+``win_valid``             in     a window is offered
+``win_data``              in     ``10 * (TAPS + 5)`` bits, window sample *m* in bits 10m+9:10m
+``win_frac[4:0]``         in     ``start[4:0]``
+``win_len[7:0]``          in     ``length``
+``win_phase[2:0]``        in     base phase *p*
+``ctl_clear``             in     a pulse that starts zeroing every counter
+``ctl_swp_read``          in     read the word of sweep step ``ctl_swp_addr``
+``ctl_swp_addr[9:0]``     in     sweep step *s*
+``ctl_swp_clear``         in     with ``ctl_swp_read``, write zero behind the read
+``ctl_offset[9:0]``       in     level offset
+``swp_valid``             out    ``swp_data`` holds a sweep word
+``swp_data[63:0]``        out    counters of bins 4m to 4m + 3 of the word, lane *j* in bits 16j+15:16j
+``test_mode``, ``scan_en`` in    test controls
+``scan_in[1:0]``          in     scan chains
+``scan_out[1:0]``         out    scan chains
+========================  =====  ============================================================
+
+Sweep step *s* reads level ``s / 8``, bank ``(s / 2) mod 4`` and macro
+``s mod 2`` of the slice. Its word holds time bins
+``8 * bank + 4 * macro + j`` for lanes *j* = 0 to 3. ``swp_valid`` and
+``swp_data`` follow ``ctl_swp_read`` by a fixed latency of 4 cycles in every
+slice. A window on ``win_valid`` in cycle *t* is written to the counters by
+cycle *t* + 24. After ``rst_n`` or ``ctl_clear`` the slice zeroes its 128 words
+in 128 cycles and ignores windows and sweep reads in that time.
