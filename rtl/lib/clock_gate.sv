@@ -1,0 +1,19 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // the flow maps this body to ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK)
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule

@@ -1,0 +1,194 @@
+module sweep_ctrl (
+  input  logic       clk,
+  input  logic       reset,
+
+  input  logic       sweep_go,
+  input  logic       sweep_clear,
+  output logic       sweep_done,
+
+  input  logic       link_up,
+  input  logic [4:0] read_count,
+  input  logic       trailer_toggle,
+
+  output logic       swp_read,
+  output logic [9:0] swp_addr,
+  output logic       swp_clear,
+
+  output logic       frame_start,
+  output logic       frame_clear,
+  output logic       frame_abort,
+  output logic [7:0] frame_sequence,
+  output logic       tail_grant
+);
+
+  localparam logic [5:0] DEPTH = 6'd16;
+  localparam logic [4:0] TAIL_BEATS = 5'd17;
+  localparam logic [4:0] HOLD_CYCLES = 5'd31;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    STEP,
+    TAIL,
+    TRAILER,
+    FLUSH,
+    HOLD
+  } state_t;
+
+  state_t     state;
+  logic [9:0] step;
+  logic [4:0] reserved;
+  logic [1:0] gap;
+  logic [4:0] tail_left;
+  logic [4:0] hold_left;
+  logic       clear;
+  logic       aborted;
+  logic [7:0] sequence_count;
+
+  // trailer taken, a toggle from the link side
+  logic toggle_seen;
+  logic toggle_last;
+  logic taken;
+
+  sync_cell toggle_sync (
+    .clk(clk),
+    .clear_n(1'b1),
+    .d(trailer_toggle),
+    .q(toggle_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    toggle_last <= toggle_seen;
+  end
+
+  assign taken = toggle_seen ^ toggle_last;
+
+  // beats a step will write: its two eye beats, the header with step 0, a level beat after each odd level
+  logic [1:0] need;
+  logic [4:0] used;
+  logic       room;
+  logic       tail_room;
+
+  assign need = (state == WAIT || step[3:0] == 4'd15) ? 2'd3 : 2'd2;
+  assign used = reserved - read_count;
+  assign room = {1'b0, used} + {4'b0, need} <= DEPTH;
+  assign tail_room = {1'b0, used} < DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      reserved <= '0;
+      aborted <= 1'b0;
+      sequence_count <= '0;
+      swp_read <= 1'b0;
+      swp_addr <= '0;
+      swp_clear <= 1'b0;
+      frame_start <= 1'b0;
+      tail_grant <= 1'b0;
+      sweep_done <= 1'b0;
+    end else begin
+      swp_read <= 1'b0;
+      frame_start <= 1'b0;
+      tail_grant <= 1'b0;
+      sweep_done <= 1'b0;
+      if (!link_up) begin
+        reserved <= '0;
+      end
+      case (state)
+        IDLE: begin
+          if (sweep_go) begin
+            state <= WAIT;
+            clear <= sweep_clear;
+          end
+        end
+        WAIT: begin
+          if (link_up && room) begin
+            swp_read <= 1'b1;
+            swp_addr <= '0;
+            swp_clear <= clear;
+            frame_start <= 1'b1;
+            frame_clear <= clear;
+            frame_abort <= aborted;
+            frame_sequence <= sequence_count;
+            aborted <= 1'b0;
+            sequence_count <= sequence_count + 8'd1;
+            reserved <= reserved + 5'(need);
+            step <= 10'd1;
+            gap <= 2'd1;
+            state <= STEP;
+          end
+        end
+        STEP: begin
+          if (!link_up) begin
+            aborted <= 1'b1;
+            if (clear) begin
+              state <= FLUSH;
+            end else begin
+              state <= HOLD;
+              hold_left <= HOLD_CYCLES;
+            end
+          end else if (gap != 2'd0) begin
+            gap <= gap - 2'd1;
+          end else if (room) begin
+            swp_read <= 1'b1;
+            swp_addr <= step;
+            swp_clear <= clear;
+            reserved <= reserved + 5'(need);
+            gap <= need - 2'd1;
+            step <= step + 10'd1;
+            if (step == 10'd1023) begin
+              state <= TAIL;
+              tail_left <= TAIL_BEATS;
+            end
+          end
+        end
+        TAIL: begin
+          if (!link_up) begin
+            aborted <= 1'b1;
+            state <= HOLD;
+            hold_left <= HOLD_CYCLES;
+          end else if (tail_room) begin
+            tail_grant <= 1'b1;
+            reserved <= reserved + 5'd1;
+            tail_left <= tail_left - 5'd1;
+            if (tail_left == 5'd1) begin
+              state <= TRAILER;
+            end
+          end
+        end
+        TRAILER: begin
+          if (taken) begin
+            sweep_done <= 1'b1;
+            state <= IDLE;
+          end else if (!link_up) begin
+            aborted <= 1'b1;
+            state <= HOLD;
+            hold_left <= HOLD_CYCLES;
+          end
+        end
+        FLUSH: begin
+          swp_read <= 1'b1;
+          swp_addr <= step;
+          swp_clear <= 1'b1;
+          step <= step + 10'd1;
+          if (step == 10'd1023) begin
+            state <= HOLD;
+            hold_left <= HOLD_CYCLES;
+          end
+        end
+        HOLD: begin
+          if (hold_left == 5'd0) begin
+            sweep_done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            hold_left <= hold_left - 5'd1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
