@@ -1,0 +1,82 @@
+NUM_CORES ?= 8
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# the platform sets DONT_USE_CELLS with '=', so only the command line can add the four-drive flop
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+SLICE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/eye_slice/config.mk WORK_HOME=build/flow/eye_slice
+TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/skomer_eye/config.mk WORK_HOME=build/flow/skomer_eye
+
+SLICE_RESULTS = build/flow/eye_slice/results/asap7/eye_slice/base
+SLICE_LOGS = build/flow/eye_slice/logs/asap7/eye_slice/base
+TOP_RESULTS = build/flow/skomer_eye/results/asap7/skomer_eye/base
+TOP_LOGS = build/flow/skomer_eye/logs/asap7/skomer_eye/base
+VIEWS = build/views
+
+# run a script of ours in the flow's environment; 'run' pipes through tee, so a marker line shows success
+define flow_script
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+	grep -q '^$(5)' $(6)/$(3).log
+endef
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-views slice-cts
+.PHONY: top-synth top-floorplan top-global-place top-place top-check
+.PHONY: early ci clean-slice clean-top
+
+# slice
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-floorplan: slice-synth
+	$(SLICE_FLOW) floorplan
+
+slice-global-place: slice-floorplan
+	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-place: slice-global-place
+	$(SLICE_FLOW) place
+
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-check:
+	$(call flow_script,$(SLICE_FLOW),flow/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(SLICE_RESULTS)/3_place.odb,FLOORPLAN CHECK PASS,$(SLICE_LOGS))
+
+# views of the placed slice for the top, one corner a session
+VIEW_SOURCE ?= 3_place
+slice-views:
+	mkdir -p $(VIEWS)
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(VIEWS),VIEWS WRITTEN,$(SLICE_LOGS))
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(VIEWS),VIEWS WRITTEN,$(SLICE_LOGS))
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(VIEWS),VIEWS WRITTEN,$(SLICE_LOGS))
+
+# top, with the slice as a macro
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-global-place: top-floorplan
+	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place: top-global-place
+	$(TOP_FLOW) place
+
+top-check:
+	$(call flow_script,$(TOP_FLOW),flow/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(TOP_RESULTS)/3_place.odb,FLOORPLAN CHECK PASS,$(TOP_LOGS))
+
+# constraints against the limits, before routing
+early:
+	signoff run signoff/eye_slice.toml -j $(NUM_CORES) --early $(SLICE_RESULTS)/3_place.odb --out build/signoff-early/eye_slice
+	signoff run signoff/skomer_eye.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early/skomer_eye
+
+# the landing's flow: the slice through global placement, its floorplan check and both levels' constraints
+ci: slice-global-place
+	$(SLICE_FLOW) place
+	$(MAKE) slice-check early
+
+clean-slice:
+	rm -rf build/flow/eye_slice
+
+clean-top:
+	rm -rf build/flow/skomer_eye

@@ -1,0 +1,51 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/flow/common.mk
+include $(PROJECT_DIR)/flow/floorplan.mk
+
+export DESIGN_NAME = eye_slice
+export DESIGN_NICKNAME = eye_slice
+export FLOW_SDC = $(PROJECT_DIR)/flow/eye_slice/constraints.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+# macro views
+MACRO_DIR = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export MACRO_SLOW_LIB_FILES = $(ADDITIONAL_LIBS)
+export MACRO_FAST_LIB_FILES = $(ADDITIONAL_LIBS)
+export MACRO_TYPICAL_LIB_FILES = $(ADDITIONAL_LIBS)
+
+# synthesis
+# the macro is a black box from its Liberty, so its behavioural model stays out
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/designs/eye_slice.json \
+	--drop rtl/lib/fakeregfile_128x64.sv)
+
+# floorplan
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(call calc,$(SLICE_WIDTH) - $(SLICE_MARGIN)) $(call calc,$(SLICE_HEIGHT) - $(SLICE_MARGIN))
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_pdn.tcl
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_pins.tcl
+export ECO_PIN_SLOTS = 2
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/slice_global_place.tcl
+export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AO22x1 XOR2x1 AND2x2
+
+# routing
+export MAX_ROUTING_LAYER = M6
+
+# floorplan check
+export EXPECTED_TOP_LAYER = M6
+export EXPECTED_SUPPLY_LAYER = M6
+export SLICE_UTILIZATION = 53
+export UTILIZATION_TOLERANCE = 5
+export ECO_SLOT_LEFT = $(call calc,0.62 * $(SLICE_WIDTH))
+export ECO_SLOT_RIGHT = $(call calc,0.66 * $(SLICE_WIDTH))
+export SCAN_CHAINS = 0
+export SCAN_CHAIN_MAX = 2500

@@ -1,0 +1,6 @@
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+tapcell \
+  -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME)

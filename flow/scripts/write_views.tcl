@@ -1,0 +1,31 @@
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# functional constraints without driving cells, read after the tree if there is one
+set ::env(TIMING_MODE) func
+set ::env(TIMING_VIEW) 1
+set stage [string index $::env(VIEW_SOURCE) 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLOW_SDC)
+
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# the model holds the clock's latency inside the slice, none from outside
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+}
+puts "VIEWS WRITTEN: $corner from $::env(VIEW_SOURCE)"

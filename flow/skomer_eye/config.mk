@@ -1,0 +1,49 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/flow/common.mk
+include $(PROJECT_DIR)/flow/floorplan.mk
+
+export DESIGN_NAME = skomer_eye
+export DESIGN_NICKNAME = skomer_eye
+export FLOW_SDC = $(PROJECT_DIR)/flow/skomer_eye/constraints.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+# slice views, written from the slice's own database
+VIEW_DIR = $(PROJECT_DIR)/build/views
+export ADDITIONAL_LEFS = $(VIEW_DIR)/eye_slice.lef
+export ADDITIONAL_LIBS = $(VIEW_DIR)/eye_slice_slow.lib
+export MACRO_SLOW_LIB_FILES = $(VIEW_DIR)/eye_slice_slow.lib
+export MACRO_FAST_LIB_FILES = $(VIEW_DIR)/eye_slice_fast.lib
+export MACRO_TYPICAL_LIB_FILES = $(VIEW_DIR)/eye_slice_typical.lib
+
+# synthesis
+# the slice is a black box from its Liberty, so its own RTL stays out
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json \
+	--drop rtl/slice --drop rtl/lib/fakeregfile_128x64.sv)
+
+# floorplan
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(call calc,$(TOP_WIDTH) - $(TOP_MARGIN)) $(call calc,$(TOP_HEIGHT) - $(TOP_MARGIN))
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export MESH_PITCH = 20
+
+# pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_place.tcl
+export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AO22x1 OR2x2 OR2x2 XOR2x1 AND2x2
+
+# routing
+export MAX_ROUTING_LAYER = M7
+
+# floorplan check
+export EXPECTED_TOP_LAYER = M7
+export EXPECTED_SUPPLY_LAYER = M9
+export TOP_CHANNEL_MAX = 12
+export TOP_UTILIZATION_MAX = 70
+export SCAN_CHAINS = 0
+export SCAN_CHAIN_MAX = 2500

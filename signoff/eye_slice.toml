@@ -1,0 +1,19 @@
+include = "signoff/eye_slice.limits.toml"
+design = "designs/eye_slice.json"
+
+[files]
+synth = "build/flow/eye_slice/results/asap7/eye_slice/base/1_2_yosys.v"
+odb = "build/flow/eye_slice/results/asap7/eye_slice/base/6_final.odb"
+gds = "build/flow/eye_slice/results/asap7/eye_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/eye_slice/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/eye_slice/constraints.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/lib/fakeregfile_128x64.sv"]
