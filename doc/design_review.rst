@@ -1,0 +1,124 @@
+Skomer-EYE design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+plan or the interface document, and the test or run that covers it. Rows 1 to
+10 come from the review of the first plan and rows 11 to 15 from a second
+reading of the plan. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A phase step from p = 0 to p = 1 updates lanes 0 and 1 of one macro
+       word three cycles apart. The read falls on the edge of the earlier
+       write and returns an unknown word, and a lane-only bypass finds no
+       match.
+     - serious
+     - The result register and two delayed copies hold whole words with macro
+       and word address, and the merge compares macro and word.
+     - ``test=hazard``
+   * - 2
+     - A start in the first cycle after ``rst_n`` dispatches UIs while the
+       slices still zero their words, and about 1,000 UIs vanish uncounted.
+     - serious
+     - A clearing state of 160 cycles after reset and after clear, in which
+       records are dropped and counted and commands ignored and counted.
+     - ``test=reset_core``
+   * - 3
+     - A register write or a start during a sweep is accepted, so levels are
+       binned under two bands or the sweep fights for the read port.
+     - serious
+     - A sweeping state that accepts no command.
+     - ``test=commands``
+   * - 4
+     - The filter datapath does not fit the slice's south strip, which is 98%
+       full while the column between the macros is 11% full.
+     - serious
+     - Each point has its own lane in row *k* between bank *k*'s macros.
+     - the slice placement and its density picture in runs/
+   * - 5
+     - With the clock at the west end the east output registers sit 320 to
+       380 ps down the tree and miss the output budget by up to 63 ps.
+     - minor
+     - ``clk`` enters at the middle of the south edge, and port budgets count
+       from the mean arrival at the port registers.
+     - the placed and clock-tree timing of ``smp_in_*`` and ``smp_out_*``
+   * - 6
+     - A level-offset write just after stop reaches points still in flight.
+     - minor
+     - A draining state of 32 cycles after stop, and register writes only in
+       stopped.
+     - ``test=commands``
+   * - 7
+     - A link reset during a clearing sweep leaves half the levels zeroed and
+       half counted, split where the synchronizer happens to fall.
+     - minor
+     - The aborted sweep still reads and zeroes the remaining words without
+       sending them, and the next header carries the abort flag.
+     - ``test=reset_link``
+   * - 8
+     - The sweep order could be read with the level varying fastest, which
+       makes the streamed level histogram impossible.
+     - minor
+     - Step *s* reads level ``s / 8``, bank ``(s / 2) mod 4``, macro
+       ``s mod 2``.
+     - every bench run that reads a frame checks the beat order
+   * - 9
+     - A zero minimum input delay at FF needs delay cells on about 520 west
+       inputs.
+     - minor
+     - None. The requirements give only the maximum, so zero is the safe
+       reading, and the cost is about 500 to 1,000 delay cells.
+     - the hold repair count of the first clock-tree run
+   * - 10
+     - The top's units came to about 17,200 cells before adders, FIFO and
+       repeaters, mostly eight 640-bit sample copies in the cutters.
+     - minor
+     - Each cutter registers only what its windows can reach, and the top's
+       count is corrected from the first synthesis.
+     - the first synthesis, counted by unit
+   * - 11
+     - A core reset while the link is stalled in mid-frame withdraws the
+       offered beat and never sends ``lnk_last``, so the receiver joins the
+       next frame to the old one.
+     - serious
+     - The link side keeps the offered beat until it is taken and then closes
+       the open frame with one abort beat with ``lnk_last``.
+     - ``test=reset_core``
+   * - 12
+     - A link reset after the trailer has entered the FIFO but before it is
+       taken loses the tail of a clearing sweep with no abort flag, and an
+       aborted sweep has no way out of sweeping.
+     - serious
+     - The frame is in progress until the link takes the trailer, and an
+       aborted sweep passes to stopped after its zeroing.
+     - ``test=reset_link``
+   * - 13
+     - A window that reaches into a word with ``smp_in_valid`` low is counted
+       from whatever the spine holds.
+     - serious
+     - Each word carries its valid bit, and a UI whose window touches an
+       invalid word is rejected and counted.
+     - ``test=invalid``
+   * - 14
+     - Two commands in one cycle, such as clear and sweep, have no defined
+       outcome.
+     - minor
+     - Only the lowest-numbered command lane is considered, and the other
+       commands of that cycle are ignored and counted.
+     - ``test=commands``
+   * - 15
+     - A sweep with clear commanded while the link is held in reset can be
+       taken as aborted and erase the eye unsent.
+     - serious
+     - A sweep waits for the link to leave reset before its first read, and
+       only a link reset after that read aborts it.
+     - ``test=reset_link``
