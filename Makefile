@@ -1,16 +1,16 @@
 NUM_CORES ?= 8
+VARIANT ?= base
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # the platform sets DONT_USE_CELLS with '=', so only the command line can add the four-drive flop
-FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 SLICE_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/eye_slice/config.mk WORK_HOME=build/flow/eye_slice
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/skomer_eye/config.mk WORK_HOME=build/flow/skomer_eye
 
-SLICE_RESULTS = build/flow/eye_slice/results/asap7/eye_slice/base
-SLICE_LOGS = build/flow/eye_slice/logs/asap7/eye_slice/base
-TOP_RESULTS = build/flow/skomer_eye/results/asap7/skomer_eye/base
-TOP_LOGS = build/flow/skomer_eye/logs/asap7/skomer_eye/base
-VIEWS = build/views
+SLICE_RESULTS = build/flow/eye_slice/results/asap7/eye_slice/$(VARIANT)
+SLICE_LOGS = build/flow/eye_slice/logs/asap7/eye_slice/$(VARIANT)
+TOP_RESULTS = build/flow/skomer_eye/results/asap7/skomer_eye/$(VARIANT)
+TOP_LOGS = build/flow/skomer_eye/logs/asap7/skomer_eye/$(VARIANT)
 
 # run a script of ours in the flow's environment; 'run' pipes through tee, so a marker line shows success
 define flow_script
@@ -44,10 +44,9 @@ slice-check:
 # views of the placed slice for the top, one corner a session
 VIEW_SOURCE ?= 3_place
 slice-views:
-	mkdir -p $(VIEWS)
-	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(VIEWS),VIEWS WRITTEN,$(SLICE_LOGS))
-	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(VIEWS),VIEWS WRITTEN,$(SLICE_LOGS))
-	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(VIEWS),VIEWS WRITTEN,$(SLICE_LOGS))
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
 
 # top, with the slice as a macro
 top-synth:

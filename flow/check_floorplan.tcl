@@ -133,7 +133,8 @@ if {$design eq "eye_slice"} {
   set in_slots 0
   foreach bterm [signal_pins] {
     set box [$bterm getBBox]
-    if {[$box xMax] > $slot_left && [$box xMin] < $slot_right} { incr in_slots }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$centre > $slot_left && $centre < $slot_right} { incr in_slots }
   }
   set slot_tracks [expr {int(($slot_right - $slot_left) / [[$tech findLayer $::env(IO_PLACER_V)] getPitch])}]
   judge [expr {$in_slots == 0 && $slot_tracks >= 2 * $::env(ECO_PIN_SLOTS)}] \

@@ -20,6 +20,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 
 # floorplan
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl

@@ -16,9 +16,9 @@ sdc = ["flow/skomer_eye/constraints.sdc"]
 
 [[macro]]
 name = "eye_slice"
-lef = "build/views/eye_slice.lef"
+lef = "build/flow/eye_slice/results/asap7/eye_slice/base/eye_slice.lef"
 gds = "build/flow/eye_slice/results/asap7/eye_slice/base/6_final.gds"
-lib = { slow = "build/views/eye_slice_slow.lib", typical = "build/views/eye_slice_typical.lib", fast = "build/views/eye_slice_fast.lib" }
+lib = { slow = "build/flow/eye_slice/results/asap7/eye_slice/base/eye_slice_slow.lib", typical = "build/flow/eye_slice/results/asap7/eye_slice/base/eye_slice_typical.lib", fast = "build/flow/eye_slice/results/asap7/eye_slice/base/eye_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

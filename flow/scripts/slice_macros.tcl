@@ -9,14 +9,15 @@ set site_width [ord::dbu_to_microns [[$row getSite] getWidth]]
 set row_height [ord::dbu_to_microns [[$row getSite] getHeight]]
 
 # banks by master and name
-# bank k is the number after "bank" in the instance path and macro m the number after "ram"
+# the first two indices in the instance path are the bank k (row k from the south) and the macro m (0 west, 1 east)
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
   set name [$inst getName]
-  if {![regexp {bank[^/]*?(\d+).*/[^/]*?ram[^/]*?(\d+)} $name -> bank column]} {
+  lassign [regexp -all -inline {\d+} $name] bank column
+  if {$column eq "" || $bank > 3 || $column > 1} {
     utl::error FLW 901 "cannot read bank and column from macro $name"
   }
   if {[dict exists $banks $bank,$column]} {

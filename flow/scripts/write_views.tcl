@@ -24,8 +24,8 @@ if {[file exists $spef]} {
 # the model holds the clock's latency inside the slice, none from outside
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
 puts "VIEWS WRITTEN: $corner from $::env(VIEW_SOURCE)"

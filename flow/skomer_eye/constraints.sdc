@@ -76,7 +76,7 @@ proc synchronizer_pins {port} {
     dict set async [get_full_name $pin] 1
   }
   set pins {}
-  foreach pin [all_fanout -from [get_ports $port] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
     if {[dict exists $async [get_full_name $pin]]} {
       lappend pins $pin
     }
@@ -89,11 +89,11 @@ proc synchronizer_pins {port} {
 
 proc crossing_pins {from to} {
   set capture {}
-  foreach pin [all_registers -clock $to -data_pins] {
+  foreach pin [concat [all_registers -clock $to -data_pins] [all_registers -clock $to -async_pins]] {
     dict set capture [get_full_name $pin] $pin
   }
   set pins {}
-  foreach pin [all_fanout -from [all_registers -clock $from -output_pins] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [all_registers -clock $from -output_pins] -endpoints_only -flat] {
     if {[dict exists $capture [get_full_name $pin]]} {
       lappend pins $pin
     }
