@@ -70,7 +70,7 @@ def package(rows):
         "package coef_pkg;",
         "",
         f"    function automatic logic signed [{WIDTH - 1}:0] coef(int taps, int f, int j);",
-        "        case ({taps[3:0], f[4:0], j[2:0]})",
+        "        case (12'(taps * 256 + f * 8 + j))",
     ]
     for (taps, f), coefficients in rows.items():
         for j, c in enumerate(coefficients):

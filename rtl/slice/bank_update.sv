@@ -61,8 +61,12 @@ module bank_update #(
     logic [6:0]  result_word;
     logic [3:0]  result_lane_hit;
     logic [63:0] result_data;
+    // The saturation stop of the later revision loads a slice output from
+    // this flag, so synthesis keeps it although nothing reads it yet.
+    /* verilator lint_off UNUSEDSIGNAL */
     (* keep *)
     logic        result_saturated;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic        delay1_valid;
     logic        delay1_macro;

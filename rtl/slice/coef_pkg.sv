@@ -2,7 +2,7 @@
 package coef_pkg;
 
     function automatic logic signed [9:0] coef(int taps, int f, int j);
-        case ({taps[3:0], f[4:0], j[2:0]})
+        case (12'(taps * 256 + f * 8 + j))
             {4'd4, 5'd0, 3'd0}: coef = 10'sd0;
             {4'd4, 5'd0, 3'd1}: coef = 10'sd256;
             {4'd4, 5'd0, 3'd2}: coef = 10'sd0;

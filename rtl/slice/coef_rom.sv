@@ -1,0 +1,45 @@
+module coef_rom #(
+    parameter int TAPS = 6
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    input  logic                  in_valid,
+    input  logic [2:0]            in_phase,
+    input  logic [10*TAPS-1:0]    in_samples,
+    input  logic [4:0]            in_fraction,
+
+    output logic                  out_valid,
+    output logic [2:0]            out_phase,
+    output logic [10*TAPS-1:0]    out_samples,
+    output logic [10*TAPS-1:0]    out_coefficients
+);
+
+    localparam int ROW = 10 * TAPS;
+
+    function automatic logic [32*ROW-1:0] coefficient_table();
+        for (int f = 0; f < 32; f++) begin
+            for (int j = 0; j < TAPS; j++) begin
+                coefficient_table[ROW*f + 10*j +: 10] = coef_pkg::coef(TAPS, f, j);
+            end
+        end
+    endfunction
+
+    localparam logic [32*ROW-1:0] COEFFICIENTS = coefficient_table();
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end
+        else begin
+            out_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_phase <= in_phase;
+        out_samples <= in_samples;
+        out_coefficients <= COEFFICIENTS[ROW*in_fraction +: ROW];
+    end
+
+endmodule
