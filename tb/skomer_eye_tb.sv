@@ -372,7 +372,7 @@ module skomer_eye_tb;
     realtime offered_at = 0.0;
     int unsigned takes = 0;
     realtime last_take_time = 0.0;
-    logic [63:0] last_trailer = '0;
+    int stall_cycles = 0;
 
     always @(negedge lnk_clk) begin
         observed_valid = (lnk_valid === 1'b1);
@@ -415,10 +415,19 @@ module skomer_eye_tb;
             if (observed_valid) begin
                 receiver.offered();
             end
-            if (observed_valid && lnk_ready) begin
-                if (observed_last && observed_data != ABORT_BEAT) begin
-                    last_trailer = observed_data;
+
+            // a frame in progress is offered without waiting for lnk_ready
+            if (!lnk_ready && !observed_valid && receiver.frame != null && receiver.residual == null) begin
+                stall_cycles++;
+                if (stall_cycles == 40) begin
+                    fail($sformatf("no beat offered for 40 link cycles of a stall after beat %0d of frame %0d",
+                                   receiver.index, receiver.frame.sequence_number));
                 end
+            end
+            else begin
+                stall_cycles = 0;
+            end
+            if (observed_valid && lnk_ready) begin
                 receiver.taken(observed_data, observed_last, offered_at, cycle);
                 takes++;
                 last_take_time = $realtime;
@@ -481,6 +490,15 @@ module skomer_eye_tb;
                 finish();
             end
         end
+    endtask
+
+    // stop a running block and wait for stopped from any state
+    task automatic settle(int limit = 15000);
+        cycles(2);
+        if (model.state == RUNNING && !model.in_reset) begin
+            command(OP_STOP);
+        end
+        wait_state(STOPPED, limit);
     endtask
 
     task automatic wait_frames(int unsigned count, int limit = 30000);
@@ -1047,7 +1065,7 @@ module skomer_eye_tb;
             int kind = step % 3;
             bit clear = (step % 17) == 8;
             int unsigned takes_before;
-            wait_state(STOPPED, 6000);
+            settle();
             if (($urandom % 2) == 0) begin
                 set_random_registers();
                 cycles(5);
@@ -1070,7 +1088,7 @@ module skomer_eye_tb;
             ready_mode = READY_RANDOM;
         end
 
-        wait_state(STOPPED, 6000);
+        settle();
         command(OP_START);
         cycles(200);
         sweep_frame(0);
