@@ -6,7 +6,7 @@ and of its hardened partition ``eye_slice``. It is written to verify from. Times
 are counted in port cycles of ``clk``. Port cycle *t* is the period that ends
 with rising edge *t*, and an input present in port cycle *t* is sampled on edge
 *t*. The filter size ``TAPS`` is a parameter of both levels (6 unless stated,
-4 to 8 accepted), and ``H = TAPS / 2`` below.
+4 to 8 accepted), and ``H = floor(TAPS / 2)`` below.
 
 Top ports
 ---------
@@ -129,8 +129,8 @@ A UI record in lane *i* of a running cycle *t* goes to slice *i* unless it is
 rejected. It is rejected and counted when its length lies outside 112 to 160
 (3.5 to 5.0 samples), or when its window touches a word whose
 ``smp_in_valid`` was 0. The window of a record with start sample
-``s = start[9:5]`` covers samples ``s - (H - 1)`` to ``s + H + 5`` of the
-record's word, which is ``TAPS + 5`` samples. A negative index lies in the word
+``s = start[9:5]`` covers the ``TAPS + 5`` samples from ``s - (H - 1)`` to
+``s - (H - 1) + TAPS + 4`` of the record's word, with ``H = floor(TAPS / 2)``. A negative index lies in the word
 of cycle *t* - 1 and an index above 31 in the word of cycle *t* + 1. So the
 words of cycles *t* - 1, *t* and *t* + 1 must be valid as far as the window
 reaches into them. A word of a cycle in which the block was in reset counts as
@@ -303,5 +303,8 @@ Sweep step *s* reads level ``s / 8``, bank ``(s / 2) mod 4`` and macro
 ``8 * bank + 4 * macro + j`` for lanes *j* = 0 to 3. ``swp_valid`` and
 ``swp_data`` follow ``ctl_swp_read`` by a fixed latency of 4 cycles in every
 slice. A window on ``win_valid`` in cycle *t* is written to the counters by
-cycle *t* + 24. After ``rst_n`` or ``ctl_clear`` the slice zeroes its 128 words
-in 128 cycles and ignores windows and sweep reads in that time.
+cycle *t* + 24, and a sweep read of its counter must come at least 12 cycles
+after it. After ``rst_n`` or ``ctl_clear`` the slice zeroes its 128 words in
+128 cycles and ignores windows and sweep reads in that time. A clear during the
+zeroing starts it again. ``ctl_offset`` must be steady while windows are in
+flight.
