@@ -97,7 +97,7 @@ the reset pipeline, the slice's 128-cycle zeroing and the spine.
 ``win_cut`` stands under each slice and takes record lane *i* to slice *i*. With
 ``TAPS/2`` rounded down, a window starts up to ``TAPS/2 - 1`` samples before its
 record's word and ends up to ``TAPS/2 + 5`` samples into the next word (one
-fewer for odd ``TAPS``), so the records are delayed one
+more for odd ``TAPS``), so the records are delayed one
 cycle against the samples. The cutter registers only the last ``TAPS/2 - 1``
 samples of the previous word, takes the record's word and the next one from the
 spine, and cuts a window of ``TAPS + 5`` samples with a 32-way select. The valid

@@ -592,6 +592,7 @@ package eye_model_pkg;
 
         int unsigned beats_taken;
         int unsigned frames_done;
+        logic [63:0] last_header;
         logic [63:0] last_trailer;
         int unsigned aborts_seen;
 
@@ -706,6 +707,9 @@ package eye_model_pkg;
                 fail($sformatf("frame %0d %s (beat %0d): got %h last %b, expected %h last %b",
                                frame.sequence_number, beat_name(index), index, data, last,
                                frame.beats[index], index == FRAME_BEATS - 1));
+            end
+            if (index == 0) begin
+                last_header = data;
             end
             index++;
             open = 1;

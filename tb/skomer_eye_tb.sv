@@ -133,6 +133,8 @@ module skomer_eye_tb;
     int region_value_a = 0;
     int region_value_b = 0;
     bit lanes_enabled [8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    bit lanes_rejected [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    bit lanes_unknown [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
     int forced_invalid = 0;
     bit invalid_at [int unsigned];
     scheduled_t scheduled [$];
@@ -149,7 +151,8 @@ module skomer_eye_tb;
     int drift_direction = 1;
 
     initial begin
-        logic [6:0] state = 7'h5a;
+        logic [6:0] state;
+        state = 7'h5a;
         for (int i = 0; i < 127; i++) begin
             prbs[i] = state[6];
             state = {state[5:0], state[6] ^ state[5]};
@@ -270,6 +273,14 @@ module skomer_eye_tb;
                 default: begin
                 end
             endcase
+            if (lanes_rejected[lane]) begin
+                present = 1;
+                record = ui_record(int'($urandom % 1024), 200);
+            end
+            if (lanes_unknown[lane]) begin
+                present = 1;
+                record = command_record(7, 0, 0);
+            end
             if (present && lanes_enabled[lane]) begin
                 records[24 * lane +: 24] = record;
                 lanes[lane] = 1;
@@ -584,7 +595,7 @@ module skomer_eye_tb;
         int low = int'($urandom % 100);
         int first = int'($urandom % 24);
         schedule_command(next_cycle(), OP_WRITE, 0, dwell, 0);
-        schedule_command(next_cycle() + 1, OP_WRITE, 1, offset & 16'h03ff, 1);
+        schedule_command(next_cycle() + 1, OP_WRITE, 1, offset & 'h03ff, 1);
         schedule_command(next_cycle() + 2, OP_WRITE, 2, ((low + int'($urandom % 28)) << 8) | low, 2);
         schedule_command(next_cycle() + 3, OP_WRITE, 3, ((first + int'($urandom % 8)) << 8) | first, 3);
     endfunction
@@ -668,26 +679,36 @@ module skomer_eye_tb;
         samples = SAMPLES_MIXED;
         record_percent = 85;
         write_register(0, 2);
-        write_register(1, 16'h03f6);
+        write_register(1, 'h03f6);
         command(OP_START);
         cycles(700);
         sweep_frame(0);
     endtask
 
-    // one counter of slice 0 driven past 65,535
+    // one counter of slice 0 driven past 65,535, and the three header
+    // counts past theirs
     task automatic test_saturate();
         ready_mode = READY_ALWAYS;
         power_up();
+        traffic = TRAFFIC_RANDOM;
+        record_percent = 100;
+        cycles(8200);
+
         traffic = TRAFFIC_REGIONS;
         samples = SAMPLES_REGIONS;
         region_values = '{-120};
-        lanes_enabled = '{1, 1, 0, 0, 1, 0, 0, 0};
+        lanes_enabled = '{1, 1, 1, 1, 1, 1, 1, 1};
+        lanes_rejected = '{0, 0, 1, 1, 0, 0, 0, 0};
+        lanes_unknown = '{0, 0, 0, 0, 0, 1, 1, 1};
         lane_period = '{1, 7, 1, 1, 5, 1, 1, 1};
         write_register(0, 65535);
         command(OP_START);
         cycles(65540);
         command(OP_STOP);
         wait_state(STOPPED);
+        lanes_rejected = '{0, 0, 0, 0, 0, 0, 0, 0};
+        lanes_unknown = '{0, 0, 0, 0, 0, 0, 0, 0};
+        lanes_enabled = '{1, 1, 0, 0, 1, 0, 0, 0};
 
         // the saturated counter keeps 65,535 under hits 1 to 4 cycles apart
         for (int period = 4; period >= 1; period--) begin
@@ -701,8 +722,9 @@ module skomer_eye_tb;
         begin
             int unsigned expected = COUNT_MAX + model.count[1][0][49];
             $display("saturate: slice 0 bin 0 level 49 holds %0d, the sum %0d", model.count[0][0][49], expected);
-            if (model.count[0][0][49] != COUNT_MAX) begin
-                fail("saturate: the stimulus did not saturate the counter");
+            if (model.count[0][0][49] != COUNT_MAX || receiver.last_header[47:0] != 48'hffff_ffff_ffff) begin
+                fail($sformatf("saturate: the stimulus did not saturate the counter and the counts, header %h",
+                               receiver.last_header));
             end
         end
     endtask
@@ -724,7 +746,7 @@ module skomer_eye_tb;
         // clearing after reset accepts nothing
         cycles(5);
         for (int op = 0; op < 8; op++) begin
-            command(op, 1, 16'h0020);
+            command(op, 1, 'h0020);
         end
         t = next_cycle();
         for (int lane = 0; lane < 8; lane++) begin
@@ -734,10 +756,10 @@ module skomer_eye_tb;
 
         // stopped ignores unknown opcodes, unknown addresses and stop
         command(0);
-        command(7, 2, 16'h1234);
+        command(7, 2, 'h1234);
         command(OP_STOP);
         for (int address = 4; address < 16; address++) begin
-            command(OP_WRITE, address, 16'hffff);
+            command(OP_WRITE, address, 'hffff);
         end
 
         // several commands in one cycle, where only the lowest lane counts
@@ -748,15 +770,15 @@ module skomer_eye_tb;
         schedule_command(t + 1, 7, 0, 0, 0);
         schedule_command(t + 1, OP_START, 0, 0, 1);
         schedule_command(t + 1, OP_CLEAR, 0, 0, 6);
-        schedule_command(t + 2, OP_WRITE, 1, 16'hfc28, 0);
+        schedule_command(t + 2, OP_WRITE, 1, 'hfc28, 0);
         for (int lane = 1; lane < 8; lane++) begin
             schedule_command(t + 2, (lane % 5) + 1, 1, 0, lane);
         end
         cycles(4);
 
         // unused data bits are ignored
-        write_register(2, 16'h8000 | (90 << 8) | 16'h0080 | 20);
-        write_register(3, 16'he000 | (20 << 8) | 16'h00e0 | 5);
+        write_register(2, 'h8000 | (90 << 8) | 'h0080 | 20);
+        write_register(3, 'he000 | (20 << 8) | 'h00e0 | 5);
 
         // start, with records in its own cycle still dropped
         t = next_cycle();
@@ -769,7 +791,7 @@ module skomer_eye_tb;
         cycles(100);
         command(OP_START);
         command(OP_CLEAR);
-        command(OP_WRITE, 1, 16'h0100);
+        command(OP_WRITE, 1, 'h0100);
         command(0);
         command(7);
         command(OP_WRITE, 12, 0);
@@ -780,12 +802,12 @@ module skomer_eye_tb;
         t = next_cycle();
         schedule_command(t, OP_STOP, 0, 0, 3);
         schedule_command(t, OP_SWEEP, 0, 0, 4);
-        schedule_command(t + 1, OP_WRITE, 1, 16'h0300);
+        schedule_command(t + 1, OP_WRITE, 1, 'h0300);
         for (int op = 0; op < 8; op++) begin
-            schedule_command(t + 2 + 3 * op, op, 1, 16'h0010);
+            schedule_command(t + 2 + 3 * op, op, 1, 'h0010);
         end
         schedule_command(t + 32, OP_START);
-        schedule_command(t + 33, OP_WRITE, 1, (-100) & 16'h03ff);
+        schedule_command(t + 33, OP_WRITE, 1, (-100) & 'h03ff);
         schedule_command(t + 34, OP_START);
         cycles(300);
 
@@ -794,19 +816,19 @@ module skomer_eye_tb;
         t = next_cycle();
         schedule_command(t, OP_SWEEP_CLEAR);
         for (int op = 0; op < 8; op++) begin
-            schedule_command(t + 1 + 3 * op, op, 1, 16'h0040);
+            schedule_command(t + 1 + 3 * op, op, 1, 'h0040);
         end
         schedule_command(t + 32, OP_START);
         schedule_command(t + 33, OP_START);
         for (int lane = 0; lane < 4; lane++) begin
-            schedule_command(t + 34, lane + 3, 2, 16'h0101, lane);
+            schedule_command(t + 34, lane + 3, 2, 'h0101, lane);
         end
         cycles(40);
         wait_beats(300);
         ready_mode = READY_STALL;
         for (int op = 0; op < 8; op++) begin
             cycles(120);
-            command(op, 0, 16'h0001);
+            command(op, 0, 'h0001);
         end
         ready_mode = READY_RANDOM;
         wait_frames(1);
@@ -815,7 +837,7 @@ module skomer_eye_tb;
         // empty band and window, the offset at its negative end, dwell 0
         write_register(2, (10 << 8) | 100);
         write_register(3, (3 << 8) | 25);
-        write_register(1, 16'h0200);
+        write_register(1, 'h0200);
         write_register(0, 0);
         samples = SAMPLES_RANDOM;
         command(OP_START);
@@ -829,7 +851,7 @@ module skomer_eye_tb;
         schedule_command(t, OP_CLEAR);
         schedule_command(t + 1, OP_START);
         schedule_command(t + 160, OP_START);
-        schedule_command(t + 161, OP_WRITE, 1, 16'h01ff);
+        schedule_command(t + 161, OP_WRITE, 1, 'h01ff);
         schedule_command(t + 162, OP_WRITE, 2, (127 << 8));
         schedule_command(t + 163, OP_WRITE, 3, (31 << 8));
         schedule_command(t + 164, OP_START);
@@ -945,7 +967,7 @@ module skomer_eye_tb;
         ready_mode = READY_ALWAYS;
         power_up();
         write_register(0, 3);
-        write_register(1, 16'h03e0);
+        write_register(1, 'h03e0);
         command(OP_START);
         cycles(300);
 
@@ -1105,11 +1127,11 @@ module skomer_eye_tb;
         for (int c = 0; c < 162; c++) begin
             directed.core_cycle(c + 1, 1, word, 1, '0, '0);
         end
-        directed.core_cycle(163, 1, word, 1, command_record(OP_START, 0, 0), 8'h01);
+        directed.core_cycle(163, 1, word, 1, 192'(command_record(OP_START, 0, 0)), 8'h01);
         records[23:0] = ui_record(10 * 32 + 8, 128);
         directed.core_cycle(164, 1, word, 1, records, 8'h01);
         directed.core_cycle(165, 1, word, 1, '0, '0);
-        directed.core_cycle(166, 1, word, 1, command_record(OP_SWEEP, 0, 0), 8'h01);
+        directed.core_cycle(166, 1, word, 1, 192'(command_record(OP_SWEEP, 0, 0)), 8'h01);
         directed.core_cycle(167, 1, word, 1, '0, '0);
         $display("directed: samples 8j - 100, one UI at sample 10 + 8/32, length 128, p = 0");
         for (int k = 0; k < 4; k++) begin
@@ -1130,7 +1152,7 @@ module skomer_eye_tb;
     endtask
 
     initial begin
-        int watchdog_us = 200;
+        int watchdog_us;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
