@@ -2,7 +2,8 @@
 
 package eye_model_pkg;
 
-    // The filter size follows the default of the top's TAPS parameter.
+    // The filter size follows the default of the top's TAPS parameter, which
+    // the bench cannot read.
     localparam int TAPS = 6;
     localparam int HALF = TAPS / 2;
 
@@ -85,7 +86,8 @@ package eye_model_pkg;
             for (int j = 0; j < TAPS; j++) begin
                 real x = real'(j - (HALF - 1)) - real'(f) / 32.0;
                 real s = (x == 0.0) ? 1.0 : $sin(pi * x) / (pi * x);
-                real w = (x >= real'(HALF) || x <= -real'(HALF)) ? 0.0 : 0.5 + 0.5 * $cos(pi * x / real'(HALF));
+                real half_width = real'(TAPS) / 2.0;
+                real w = (x >= half_width || x <= -half_width) ? 0.0 : 0.5 + 0.5 * $cos(pi * x / half_width);
                 weights[j] = s * w;
                 total += weights[j];
             end
@@ -393,7 +395,7 @@ package eye_model_pkg;
             int fraction = int'(record[4:0]);
             int length = int'(record[17:10]);
             int first = start_sample - (HALF - 1);
-            int last = start_sample + HALF + 5;
+            int last = first + TAPS + 4;
             bit valid = word_valid;
             if (first < 0) begin
                 valid &= earlier_valid;
