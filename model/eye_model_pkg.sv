@@ -591,6 +591,7 @@ package eye_model_pkg;
         bit residual_open;
         realtime core_reset_time;
         realtime residual_limit;
+        realtime residual_latest;
 
         int unsigned beats_taken;
         int unsigned frames_done;
@@ -606,6 +607,7 @@ package eye_model_pkg;
             residual = null;
             residual_open = 0;
             beats_taken = 0;
+            residual_latest = 0.0;
             frames_done = 0;
             aborts_seen = 0;
         endfunction
@@ -626,7 +628,10 @@ package eye_model_pkg;
                 residual_open = 0;
             end
             core_reset_time = now;
-            residual_limit = now + 8 * link_period;
+            // Two link periods through the synchronizer and one for the read
+            // side to reset, plus half a period because offers are seen on
+            // the falling edge.
+            residual_limit = now + 3.5 * link_period;
             frame = null;
             index = 0;
             open = 0;
@@ -673,6 +678,9 @@ package eye_model_pkg;
                     if (offered_at > residual_limit) begin
                         fail($sformatf("beat %0d of the frame open at the core reset was offered %0t ps after it",
                                        residual_index, offered_at - core_reset_time));
+                    end
+                    if (offered_at - core_reset_time > residual_latest) begin
+                        residual_latest = offered_at - core_reset_time;
                     end
                     residual_index++;
                     residual_open = (residual_index < FRAME_BEATS);

@@ -81,6 +81,7 @@ module skomer_eye_tb;
     bit core_active [16];
     bit core_seen_reset = 0;
     int unsigned core_release_edge = 0;
+    int unsigned link_reset_cycle = 0;
 
     always @(posedge clk) begin
         cycle++;
@@ -129,6 +130,7 @@ module skomer_eye_tb;
     int bad_length_percent = 0;
     int invalid_percent = 0;
     int lane_period [8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    int region_percent = 100;
     int region_values [$];
     int region_value_a = 0;
     int region_value_b = 0;
@@ -267,7 +269,7 @@ module skomer_eye_tb;
                     record = ui_record(int'($urandom % 1024), random_length());
                 end
                 TRAFFIC_REGIONS: begin
-                    present = (traffic_count % lane_period[lane]) == 0;
+                    present = (traffic_count % lane_period[lane]) == 0 && ($urandom % 100) < region_percent;
                     record = ui_record(((lane < 4) ? 4 : 20) * 32 + int'($urandom % 32), 112 + int'($urandom % 49));
                 end
                 default: begin
@@ -566,6 +568,7 @@ module skomer_eye_tb;
             #0.013;
         end
         if (link) begin
+            link_reset_cycle = cycle;
             lnk_rst_n = 0;
             receiver.link_reset(cycle, core);
         end
@@ -581,6 +584,16 @@ module skomer_eye_tb;
         if (link) begin
             lnk_rst_n = 1;
         end
+    endtask
+
+    // An aborted sweep stays sweeping for 32 cycles after the abort, so a
+    // start just before then must be ignored.
+    task automatic probe_abort();
+        int unsigned target = link_reset_cycle + DRAIN_CYCLES - 2;
+        if (next_cycle() > target) begin
+            fail("stimulus: the abort probe comes too late");
+        end
+        schedule_command(target, OP_START);
     endtask
 
     task automatic power_up();
@@ -604,6 +617,7 @@ module skomer_eye_tb;
         if (scheduled.size() != 0) begin
             fail($sformatf("%0d scheduled records never driven", scheduled.size()));
         end
+        $display("latest beat of a frame open at a core reset first offered %0.3f ns after it", receiver.residual_latest);
         $display("summary: %0d frames, %0d beats taken, %0d abort beats, %0d UIs dispatched in %0d running cycles, %0d pass-through cycles checked",
                  receiver.frames_done, receiver.beats_taken, receiver.aborts_seen, model.dispatched,
                  model.running_cycles, pass_checked);
@@ -694,16 +708,25 @@ module skomer_eye_tb;
         record_percent = 100;
         cycles(8200);
 
+        // every counter of every slice past 16,384, with varied low bits
         traffic = TRAFFIC_REGIONS;
         samples = SAMPLES_REGIONS;
         region_values = '{-120};
-        lanes_enabled = '{1, 1, 1, 1, 1, 1, 1, 1};
+        region_percent = 97;
+        write_register(0, 17000);
+        command(OP_START);
+        cycles(8 * 17000);
+        command(OP_STOP);
+        wait_state(STOPPED);
+
+        // the bins of p = 0 past 65,535, and the counts past theirs
+        region_percent = 100;
         lanes_rejected = '{0, 0, 1, 1, 0, 0, 0, 0};
         lanes_unknown = '{0, 0, 0, 0, 0, 1, 1, 1};
         lane_period = '{1, 7, 1, 1, 5, 1, 1, 1};
         write_register(0, 65535);
         command(OP_START);
-        cycles(65540);
+        cycles(50000);
         command(OP_STOP);
         wait_state(STOPPED);
         lanes_rejected = '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -719,13 +742,10 @@ module skomer_eye_tb;
             wait_state(STOPPED);
         end
         sweep_frame(0);
-        begin
-            int unsigned expected = COUNT_MAX + model.count[1][0][49];
-            $display("saturate: slice 0 bin 0 level 49 holds %0d, the sum %0d", model.count[0][0][49], expected);
-            if (model.count[0][0][49] != COUNT_MAX || receiver.last_header[47:0] != 48'hffff_ffff_ffff) begin
-                fail($sformatf("saturate: the stimulus did not saturate the counter and the counts, header %h",
-                               receiver.last_header));
-            end
+        $display("saturate: bin 0 level 49 holds %0d in slice 0 and %0d summed, header %h",
+                 model.count[0][0][49], model.bin_sum(0, 49), receiver.last_header);
+        if (model.count[0][0][49] != COUNT_MAX || receiver.last_header[47:0] != 48'hffff_ffff_ffff) begin
+            fail("saturate: the stimulus did not saturate the counter and the counts");
         end
     endtask
 
@@ -858,7 +878,24 @@ module skomer_eye_tb;
         cycles(170);
         samples = SAMPLES_MIXED;
         cycles(300);
-        sweep_frame(0);
+
+        // the block is sweeping until the link takes the trailer, however
+        // long the link stalls before it
+        begin
+            int unsigned done = receiver.frames_done;
+            command(OP_SWEEP);
+            wait_beats(FRAME_BEATS - 20);
+            ready_mode = READY_STALL;
+            cycles(150);
+            command(OP_START);
+            cycles(40);
+            command(OP_WRITE, 1, 'h0050);
+            cycles(40);
+            command(OP_CLEAR);
+            ready_mode = READY_RANDOM;
+            wait_frames(done + 1);
+            wait_state(STOPPED);
+        end
     endtask
 
     // windows that touch an invalid word
@@ -979,6 +1016,7 @@ module skomer_eye_tb;
         command(OP_SWEEP);
         wait_beats(400);
         reset_pulse(0, 1, 25.0);
+        probe_abort();
         wait_state(STOPPED);
 
         // in mid-sweep with clear: the rest is zeroed unsent
@@ -987,6 +1025,7 @@ module skomer_eye_tb;
         command(OP_SWEEP_CLEAR);
         wait_beats(1000);
         reset_pulse(0, 1, 25.0);
+        probe_abort();
         wait_state(STOPPED, 5000);
 
         // after the trailer entered the buffer and before the link took it
@@ -997,6 +1036,7 @@ module skomer_eye_tb;
         wait_offered_trailer();
         cycles(50);
         reset_pulse(0, 1, 25.0);
+        probe_abort();
         ready_mode = READY_ALWAYS;
         wait_state(STOPPED, 5000);
 
@@ -1107,6 +1147,9 @@ module skomer_eye_tb;
             cycles(delay);
             #(real'($urandom % period_ps) / 1000.0);
             reset_pulse(kind != 1, kind != 0, 20.0);
+            if (kind == 1) begin
+                probe_abort();
+            end
             ready_mode = READY_RANDOM;
         end
 
@@ -1146,6 +1189,12 @@ module skomer_eye_tb;
                 end
             end
         end
+        for (int pair = 0; pair < 64; pair++) begin
+            logic [63:0] beat = directed.frames[0].beats[1 + pair * 33 + 32];
+            if (beat != 0) begin
+                $display("directed: level beat of levels %0d,%0d %h", 2 * pair, 2 * pair + 1, beat);
+            end
+        end
         $display("directed: crossing beats 0 to 2 %h %h %h", directed.frames[0].beats[2113],
                  directed.frames[0].beats[2114], directed.frames[0].beats[2115]);
         $display("directed: trailer %h", directed.frames[0].beats[FRAME_BEATS - 1]);
@@ -1157,7 +1206,7 @@ module skomer_eye_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         case (test_name)
-            "saturate": watchdog_us = 120;
+            "saturate": watchdog_us = 260;
             "workload": watchdog_us = 40;
             default: watchdog_us = 60;
         endcase
