@@ -24,13 +24,17 @@ module hist_cross (
   logic [2:0]    group;
   logic          update;
   logic [1023:0] totals;
+  logic [2:0]    selected_group;
   logic [127:0]  selected;
   logic [127:0]  totals_next;
 
   assign level = step[9:3];
   assign group = step[2:0];
   assign update = step_valid && level >= low && level <= high;
-  assign selected = totals[128*group +: 128];
+
+  // the crossing beats are read after the last step, so updates and reads share one select
+  assign selected_group = step_valid ? group : read_index[3:1];
+  assign selected = totals[128*selected_group +: 128];
 
   // the first level of the band starts each bin from zero, so the bins need no clear
   for (genvar j = 0; j < 4; j++) begin : lane
@@ -56,6 +60,6 @@ module hist_cross (
   end
 
   // crossing beat m carries bins 2m and 2m+1, zero for an empty band
-  assign read_pair = low > high ? 64'd0 : totals[64*read_index +: 64];
+  assign read_pair = low > high ? 64'd0 : selected[64*read_index[0] +: 64];
 
 endmodule

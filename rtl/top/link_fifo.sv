@@ -106,6 +106,13 @@ module link_fifo (
     read_count_seen <= from_gray(read_gray_seen);
   end
 
+  // the sweep reserves every beat, so a write never finds the buffer full
+  always_ff @(posedge clk) begin
+    if (write) begin
+      assert (write_count - read_count_seen < 5'd16);
+    end
+  end
+
   // read side held by the link reset or the core reset seen here
   logic       core_seen;
   logic       read_hold;

@@ -57,6 +57,13 @@ module readout_pack (
   assign crossing_index = tail_index[3:0];
   assign tail_emit = sending && steps_done && !second_due && !level_due && !sum_valid && grants != 5'd0;
 
+  // the sweep spaces its steps by the beats that each one writes
+  always_ff @(posedge clk) begin
+    if (sending && sum_valid) begin
+      assert (!second_due && !level_due);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sending <= 1'b0;
