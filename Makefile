@@ -18,7 +18,7 @@ define flow_script
 	grep -q '^$(5)' $(6)/$(3).log
 endef
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-views slice-cts
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-abstract slice-cts
 .PHONY: top-synth top-floorplan top-global-place top-place top-check
 .PHONY: early ci clean-slice clean-top
 
@@ -43,7 +43,7 @@ slice-check:
 
 # views of the placed slice for the top, one corner a session
 VIEW_SOURCE ?= 3_place
-slice-views:
+slice-abstract:
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))

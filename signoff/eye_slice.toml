@@ -6,6 +6,14 @@ synth = "build/flow/eye_slice/results/asap7/eye_slice/base/1_2_yosys.v"
 odb = "build/flow/eye_slice/results/asap7/eye_slice/base/6_final.odb"
 gds = "build/flow/eye_slice/results/asap7/eye_slice/base/6_final.gds"
 
+# the slice boundary splits each register-to-register path at the top in half
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["flow/eye_slice/constraints.sdc"]

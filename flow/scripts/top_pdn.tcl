@@ -5,7 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells, rails and M5 and M6 straps, under an M8 and M9 mesh over the whole die
-# the vias between M6 and M9 need a wider cut pitch than pdngen's default, and so do those between M8 and M9
+# the straps join the mesh from M5 up to M8, since stacks from M6 to M9 leave pdngen with channels it cannot repair
+# cuts through V6 and between M8 and M9 need a wider pitch than pdngen's default to meet the via spacing rules
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,7 +17,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $::env(MESH_P
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices, joined from the mesh down to their M6 supply pins
