@@ -23,7 +23,7 @@ module rec_decode #(
 
   localparam int H = TAPS / 2;
   localparam logic [4:0] REACH_BACK = 5'(H - 1);
-  localparam logic [4:0] LAST_INSIDE = 5'(26 - H);
+  localparam logic [4:0] LAST_INSIDE = 5'(26 + H - TAPS);
   localparam logic [7:0] LENGTH_MIN = 8'd112;
   localparam logic [7:0] LENGTH_MAX = 8'd160;
   localparam logic [7:0] CLEAR_CYCLES = 8'd160;

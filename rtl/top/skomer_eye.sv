@@ -57,7 +57,7 @@ module skomer_eye #(
   logic [2:0]                   phase;
   logic [7:0][319:0]            cut_word;
   logic [7:0]                   cut_word_valid;
-  logic [7:0][10*(TAPS/2+5)-1:0] cut_next;
+  logic [7:0][10*(TAPS-TAPS/2+5)-1:0] cut_next;
   logic [7:0]                   cut_next_valid;
   logic [7:0][9:0]              cut_start;
   logic [7:0][7:0]              cut_length;

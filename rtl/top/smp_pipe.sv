@@ -17,7 +17,7 @@ module smp_pipe #(
 
   output logic [7:0][319:0]   cut_word,
   output logic [7:0]          cut_word_valid,
-  output logic [7:0][10*(TAPS/2+5)-1:0] cut_next,
+  output logic [7:0][10*(TAPS-TAPS/2+5)-1:0] cut_next,
   output logic [7:0]          cut_next_valid,
   output logic [7:0][9:0]     cut_start,
   output logic [7:0][7:0]     cut_length,
@@ -117,7 +117,7 @@ module smp_pipe #(
     assign cut_phase[i] = phase_stage[STAGES];
     assign cut_word[i] = word[STAGES];
     assign cut_word_valid[i] = valid[STAGES];
-    assign cut_next[i] = word[STAGES-1][10*(TAPS/2+5)-1:0];
+    assign cut_next[i] = word[STAGES-1][10*(TAPS-TAPS/2+5)-1:0];
     assign cut_next_valid[i] = valid[STAGES-1];
   end
 

@@ -6,7 +6,7 @@ module win_cut #(
 
   input  logic [319:0]              word,
   input  logic                      word_valid,
-  input  logic [10*(TAPS/2+5)-1:0]  next,
+  input  logic [10*(TAPS-TAPS/2+5)-1:0]  next,
   input  logic                      next_valid,
   input  logic [9:0]                start,
   input  logic [7:0]                length,
@@ -24,7 +24,7 @@ module win_cut #(
   localparam int WIN = TAPS + 5;
   localparam int BACK = H - 1;
   localparam logic [4:0] REACH_BACK = 5'(BACK);
-  localparam logic [4:0] LAST_INSIDE = 5'(26 - H);
+  localparam logic [4:0] LAST_INSIDE = 5'(26 + H - TAPS);
 
   // tail of the previous word, as far back as a window reaches
   logic [10*BACK-1:0] tail;
@@ -35,7 +35,7 @@ module win_cut #(
     tail_valid <= word_valid;
   end
 
-  // samples -(H-1) to 31+H+5 of the record's word, cut by a log shifter
+  // every sample a window can reach, cut by a log shifter
   logic [4:0]                   sample;
   logic [10*(WIN+31)-1:0]       reach;
   logic [10*(WIN+15)-1:0]       shift16;
