@@ -12,7 +12,7 @@ module ctl_fanout #(
     root <= bundle;
   end
 
-  // one copy under each slice; keep stops synthesis from merging the copies
+  // one copy under each slice, kept so that synthesis does not merge the copies
   for (genvar i = 0; i < 8; i++) begin : leaf
     (* keep *)
     always_ff @(posedge clk) begin

@@ -28,7 +28,8 @@ module smp_pipe #(
   output logic                smp_out_valid
 );
 
-  // spine stage nearest each slice, counting the input register as stage 0
+  // each cutter takes the output and the input of the spine stage nearest its slice
+  // slice 0 uses stage 1 because the input of stage 0 comes straight from the pins
   function automatic int lane_stage(input int lane);
     if (lane < 4) begin
       return 1;

@@ -63,7 +63,7 @@ module sweep_ctrl (
 
   assign taken = toggle_seen ^ toggle_last;
 
-  // beats a step will write: its two eye beats, the header with step 0, a level beat after each odd level
+  // credits for the beats that each step writes
   logic [1:0] need;
   logic [4:0] used;
   logic       room;
