@@ -22,6 +22,7 @@ package eye_model_pkg;
     localparam int ABORT_WINDOW = 160;
     localparam int ABORT_CLEAR_WINDOW = 2400;
     localparam int LINK_RESET_MARGIN = 12;
+    localparam int DECIDE_CYCLES = 300;
 
     typedef enum int {
         CLEARING,
@@ -123,6 +124,13 @@ package eye_model_pkg;
         int unsigned sweeping_from;
         bit eye_offered;
         int unsigned total;
+
+        // a link reset near the first read leaves the outcome open until the
+        // frame is offered or the link has been out of reset for a while
+        bit undecided;
+        bit released;
+        int unsigned undecided_from;
+        int unsigned decide_at;
     endclass
 
     class eye_model;
@@ -172,6 +180,12 @@ package eye_model_pkg;
         int unsigned accepted_commands;
         bit in_reset;
         bit check_stimulus = 1;
+        int unsigned aborts_decided;
+        int unsigned waits_decided;
+        bit link_seen;
+        bit link_down;
+        int unsigned link_reset_at;
+        int unsigned link_release_at;
 
         function new();
             reset();
@@ -236,6 +250,22 @@ package eye_model_pkg;
         // state of the cycle being processed
         function control_state_t current_state(int unsigned cycle, output bit hazard);
             hazard = 0;
+            if (sweep_frame != null) begin
+                if (sweep_frame.undecided && sweep_frame.released && cycle >= sweep_frame.decide_at) begin
+                    int unsigned stopped_from = sweep_frame.undecided_from
+                                                + (sweep_frame.clear ? ABORT_CLEAR_WINDOW : ABORT_WINDOW);
+                    abort_flag = 1;
+                    end_known = 1;
+                    end_hazard_from = cycle;
+                    end_stopped_from = (stopped_from > cycle) ? stopped_from : cycle;
+                    frames.delete(0);
+                    sweep_frame = null;
+                    aborts_decided++;
+                end
+                else if (sweep_frame.undecided && cycle >= sweep_frame.undecided_from + DRAIN_CYCLES) begin
+                    hazard = 1;
+                end
+            end
             if (state == SWEEPING && end_known) begin
                 if (cycle >= end_stopped_from) begin
                     state = STOPPED;
@@ -286,7 +316,7 @@ package eye_model_pkg;
             if (command_lane >= 0) begin
                 logic [23:0] record = records[24 * command_lane +: 24];
                 if (hazard && check_stimulus) begin
-                    fail($sformatf("stimulus: command in cycle %0d, inside the open window at the end of a sweep", cycle));
+                    fail($sformatf("stimulus: command in cycle %0d, inside an open window at the end of a sweep", cycle));
                 end
                 command(cycle, now, int'(record[22:20]), int'(record[19:16]), record[15:0]);
             end
@@ -508,6 +538,15 @@ package eye_model_pkg;
             frame.sweeping_from = cycle + 1 + (from_running ? DRAIN_CYCLES : 0);
             frame.eye_offered = 0;
             frame.total = total;
+            frame.undecided = 0;
+
+            // a link reset shortly before may reach the sweep at its first read
+            if (link_seen && link_reset_at + LINK_RESET_MARGIN > frame.sweeping_from) begin
+                frame.undecided = 1;
+                frame.undecided_from = link_reset_at;
+                frame.released = !link_down;
+                frame.decide_at = link_release_at + DECIDE_CYCLES;
+            end
             frames.push_back(frame);
             sweep_frame = frame;
 
@@ -538,6 +577,9 @@ package eye_model_pkg;
         // aborts the frame in progress, which then leaves the queue.
         function bit link_reset(int unsigned cycle);
             eye_frame frame;
+            link_seen = 1;
+            link_reset_at = cycle;
+            link_down = 1;
             if (in_reset || sweep_frame == null) begin
                 return 0;
             end
@@ -551,11 +593,36 @@ package eye_model_pkg;
                 frames.delete(0);
                 return 1;
             end
-            if (check_stimulus && cycle + LINK_RESET_MARGIN > frame.sweeping_from) begin
-                fail($sformatf("stimulus: link reset in cycle %0d, between the start of sweeping in cycle %0d and the first eye beat",
-                               cycle, frame.sweeping_from));
+            if (cycle + LINK_RESET_MARGIN > frame.sweeping_from) begin
+                frame.undecided = 1;
+                frame.released = 0;
+                frame.undecided_from = cycle;
             end
             return 0;
+        endfunction
+
+        function void link_released(int unsigned cycle);
+            link_down = 0;
+            link_release_at = cycle;
+            if (sweep_frame != null && sweep_frame.undecided) begin
+                sweep_frame.released = 1;
+                sweep_frame.decide_at = cycle + DECIDE_CYCLES;
+            end
+        endfunction
+
+        // the frame of an undecided sweep is offered, so the sweep waited
+        function void waited();
+            if (sweep_frame != null && sweep_frame.undecided) begin
+                sweep_frame.undecided = 0;
+                waits_decided++;
+            end
+        endfunction
+
+        function bit undecided();
+            if (sweep_frame == null) begin
+                return 0;
+            end
+            return sweep_frame.undecided;
         endfunction
 
         // a link reset now would fall between the start of sweeping and the
@@ -629,9 +696,8 @@ package eye_model_pkg;
             end
             core_reset_time = now;
             // Two link periods through the synchronizer and one for the read
-            // side to reset, plus half a period because offers are seen on
-            // the falling edge.
-            residual_limit = now + 3.5 * link_period;
+            // side to reset.
+            residual_limit = now + 3.0 * link_period;
             frame = null;
             index = 0;
             open = 0;
@@ -654,6 +720,9 @@ package eye_model_pkg;
         function void offered();
             if (residual == null && frame != null && index >= 1) begin
                 frame.eye_offered = 1;
+            end
+            if (residual == null && frame == null) begin
+                model.waited();
             end
         endfunction
 

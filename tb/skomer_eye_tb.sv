@@ -583,6 +583,7 @@ module skomer_eye_tb;
         end
         if (link) begin
             lnk_rst_n = 1;
+            model.link_released(cycle);
         end
     endtask
 
@@ -1040,6 +1041,36 @@ module skomer_eye_tb;
         ready_mode = READY_ALWAYS;
         wait_state(STOPPED, 5000);
 
+        // At the first read a link reset may let the sweep wait and send its
+        // whole frame or abort it. Either way the block is still sweeping 30
+        // cycles later.
+        for (int delay = -4; delay < 4; delay++) begin
+            int unsigned t;
+            command(OP_START);
+            cycles(100);
+            command(OP_STOP);
+            wait_state(STOPPED);
+            t = next_cycle() + 6;
+            schedule_command(t, ((delay + 4) % 2) ? OP_SWEEP_CLEAR : OP_SWEEP);
+            while (int'(cycle) < int'(t) + delay) begin
+                @(posedge clk);
+            end
+            #(real'($urandom % period_ps) / 1000.0);
+            reset_pulse(0, 1, 25.0);
+            probe_abort();
+            begin
+                int unsigned waits = model.waits_decided;
+                while (model.undecided()) begin
+                    cycles(1);
+                end
+                string kind = ((delay + 4) % 2) ? "sweep with clear" : "sweep";
+                string outcome = (model.waits_decided != waits) ? "waited" : "aborted";
+                $display("link reset %0d cycles after a %s command: %s", delay, kind, outcome);
+            end
+            wait_state(STOPPED);
+        end
+        $display("link reset at the first read: %0d sweeps waited, %0d aborted", model.waits_decided, model.aborts_decided);
+
         // sweep with clear commanded while the link is held in reset
         command(OP_START);
         cycles(300);
@@ -1059,6 +1090,7 @@ module skomer_eye_tb;
                 #0.013;
             end
             lnk_rst_n = 1;
+            model.link_released(cycle);
             wait_frames(done + 1);
             wait_state(STOPPED);
         end
@@ -1137,12 +1169,20 @@ module skomer_eye_tb;
             command(clear ? OP_SWEEP_CLEAR : OP_SWEEP);
             ready_mode = READY_ALWAYS;
             wait_beats(4);
-            ready_mode = READY_STALL;
-            cycles(60);
-            takes_before = takes;
-            ready_mode = READY_ONE;
-            while (takes == takes_before) begin
-                cycles(1);
+
+            // Every other core reset meets a link that takes a beat every
+            // cycle, so the last beats read before the read side resets show.
+            if (kind == 0 && (step / 3) % 2 == 1) begin
+                wait_beats(40);
+            end
+            else begin
+                ready_mode = READY_STALL;
+                cycles(60);
+                takes_before = takes;
+                ready_mode = READY_ONE;
+                while (takes == takes_before) begin
+                    cycles(1);
+                end
             end
             cycles(delay);
             #(real'($urandom % period_ps) / 1000.0);
