@@ -1060,11 +1060,12 @@ module skomer_eye_tb;
             probe_abort();
             begin
                 int unsigned waits = model.waits_decided;
+                string kind = ((delay + 4) % 2) ? "sweep with clear" : "sweep";
+                string outcome;
                 while (model.undecided()) begin
                     cycles(1);
                 end
-                string kind = ((delay + 4) % 2) ? "sweep with clear" : "sweep";
-                string outcome = (model.waits_decided != waits) ? "waited" : "aborted";
+                outcome = (model.waits_decided != waits) ? "waited" : "aborted";
                 $display("link reset %0d cycles after a %s command: %s", delay, kind, outcome);
             end
             wait_state(STOPPED);
