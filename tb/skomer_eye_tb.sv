@@ -482,7 +482,7 @@ module skomer_eye_tb;
         schedule(target, lane, command_record(op, address, data));
     endfunction
 
-    // one command in the next cycle, returning that cycle
+    // one command in the next driven cycle
     task automatic command(int op, int address = 0, int data = 0, int lane = 0);
         schedule_command(next_cycle(), op, address, data, lane);
         cycles(1);
