@@ -130,7 +130,7 @@ module skomer_eye_tb;
     int bad_length_percent = 0;
     int invalid_percent = 0;
     int lane_period [8] = '{1, 1, 1, 1, 1, 1, 1, 1};
-    int region_percent = 100;
+    int region_percent [8] = '{100, 100, 100, 100, 100, 100, 100, 100};
     int region_values [$];
     int region_value_a = 0;
     int region_value_b = 0;
@@ -269,7 +269,7 @@ module skomer_eye_tb;
                     record = ui_record(int'($urandom % 1024), random_length());
                 end
                 TRAFFIC_REGIONS: begin
-                    present = (traffic_count % lane_period[lane]) == 0 && ($urandom % 100) < region_percent;
+                    present = (traffic_count % lane_period[lane]) == 0 && ($urandom % 100) < region_percent[lane];
                     record = ui_record(((lane < 4) ? 4 : 20) * 32 + int'($urandom % 32), 112 + int'($urandom % 49));
                 end
                 default: begin
@@ -709,11 +709,12 @@ module skomer_eye_tb;
         record_percent = 100;
         cycles(8200);
 
-        // every counter of every slice past 16,384, with varied low bits
+        // every counter of six slices past 16,384, with varied low bits and
+        // sums of the eight slices past 98,304
         traffic = TRAFFIC_REGIONS;
         samples = SAMPLES_REGIONS;
         region_values = '{-120};
-        region_percent = 97;
+        region_percent = '{99, 99, 99, 99, 99, 99, 70, 60};
         write_register(0, 17000);
         command(OP_START);
         cycles(8 * 17000);
@@ -721,7 +722,7 @@ module skomer_eye_tb;
         wait_state(STOPPED);
 
         // the bins of p = 0 past 65,535, and the counts past theirs
-        region_percent = 100;
+        region_percent = '{100, 100, 100, 100, 100, 100, 100, 100};
         lanes_rejected = '{0, 0, 1, 1, 0, 0, 0, 0};
         lanes_unknown = '{0, 0, 0, 0, 0, 1, 1, 1};
         lane_period = '{1, 7, 1, 1, 5, 1, 1, 1};
