@@ -81,6 +81,20 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 
+# at the top the slices fill most of the core, so cells are judged against the area left to them
+set macro_area 0.0
+set standard_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set standard_area [expr {$standard_area + $area}]
+  }
+}
+set free_utilization [expr {100.0 * $standard_area / ($core_area - $macro_area)}]
+
 # keep-outs: no row and no cell within the halo round a macro
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set intruders 0
@@ -156,8 +170,8 @@ if {$design eq "eye_slice"} {
   judge [expr {[dict get $columns west] == 4 && [dict get $columns east] == 4 && ![llength $wrong]}] \
     "macros: [dict get $columns west] west (MY), [dict get $columns east] east (R0), wrong: [join $wrong {, }]"
 } else {
-  judge [expr {$utilization <= $::env(TOP_UTILIZATION_MAX)}] \
-    "utilization: [format %.1f $utilization]%, at most $::env(TOP_UTILIZATION_MAX)"
+  judge [expr {$free_utilization <= $::env(TOP_UTILIZATION_MAX)}] \
+    "utilization outside the slices: [format %.1f $free_utilization]%, at most $::env(TOP_UTILIZATION_MAX)"
 
   # one row of slices above the spine, slice0 at the west, channels no wider than allowed
   set slices {}

@@ -25,6 +25,7 @@ export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 # floorplan
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export TAP_DISTANCE = 25
+export ROW_MIN_WIDTH = 2
 export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
@@ -32,6 +33,8 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 # placement
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export SPARE_SUFFIX = _ASAP7_75t_L
+export SPARE_TIE = TIELOx1_ASAP7_75t_L L
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -41,7 +44,3 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
-
-# spares, in the first flavour named, tied low
-export SPARE_SUFFIX = _ASAP7_75t_L
-export SPARE_TIE = TIELOx1_ASAP7_75t_L L

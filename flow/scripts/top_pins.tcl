@@ -11,11 +11,14 @@ proc names {patterns} {
   return $found
 }
 
-# clk at the middle of the south edge, where both spine trunks start
+# clk at the middle of the south edge, where both spine trunks start, on the nearest track
 set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] track_origin track_count track_step
+set middle [expr {[$die xMin] + [$die dx] / 2}]
+set x [expr {$track_origin + round(double($middle - $track_origin) / $track_step) * $track_step}]
 set pin_width [ord::dbu_to_microns [$layer getWidth]]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$width / 2.0}] 0] \
-  -pin_size [list $pin_width [expr {10 * $pin_width}]]
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [ord::dbu_to_microns $x] 0] \
+  -pin_size [list $pin_width [expr {10 * $pin_width}]] -force_to_die_boundary
 
 # west edge, lower part next to the spine
 set_io_pin_constraint -region left:0-$band -pin_names [names {rst_n smp_in_* rec_in_*}]
