@@ -4,7 +4,7 @@ package eye_model_pkg;
 
     // The filter size follows the default of the top's TAPS parameter, which
     // the bench cannot read.
-    localparam int TAPS = 6;
+    localparam int TAPS = 4;
     localparam int HALF = TAPS / 2;
 
     localparam int SLICES = 8;

@@ -1,5 +1,5 @@
 module eye_slice #(
-    parameter int TAPS = 6
+    parameter int TAPS = 4
 ) (
     input  logic                      clk,
     input  logic                      rst_n,

@@ -1,5 +1,6 @@
 module skomer_eye #(
-  parameter int TAPS = 6
+  // must equal the default of eye_slice, which is hardened with no parameter override
+  parameter int TAPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -232,9 +233,7 @@ module skomer_eye #(
   logic [7:0]       swp_valid;
   logic [7:0][63:0] swp_data;
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice0 (
+  eye_slice slice0 (
     .clk(clk),
     .rst_n(slice_control[0][23]),
     .win_valid(win_valid[0]),
@@ -255,9 +254,7 @@ module skomer_eye #(
     .scan_out(scan_out[1:0])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice1 (
+  eye_slice slice1 (
     .clk(clk),
     .rst_n(slice_control[1][23]),
     .win_valid(win_valid[1]),
@@ -278,9 +275,7 @@ module skomer_eye #(
     .scan_out(scan_out[3:2])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice2 (
+  eye_slice slice2 (
     .clk(clk),
     .rst_n(slice_control[2][23]),
     .win_valid(win_valid[2]),
@@ -301,9 +296,7 @@ module skomer_eye #(
     .scan_out(scan_out[5:4])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice3 (
+  eye_slice slice3 (
     .clk(clk),
     .rst_n(slice_control[3][23]),
     .win_valid(win_valid[3]),
@@ -324,9 +317,7 @@ module skomer_eye #(
     .scan_out(scan_out[7:6])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice4 (
+  eye_slice slice4 (
     .clk(clk),
     .rst_n(slice_control[4][23]),
     .win_valid(win_valid[4]),
@@ -347,9 +338,7 @@ module skomer_eye #(
     .scan_out(scan_out[9:8])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice5 (
+  eye_slice slice5 (
     .clk(clk),
     .rst_n(slice_control[5][23]),
     .win_valid(win_valid[5]),
@@ -370,9 +359,7 @@ module skomer_eye #(
     .scan_out(scan_out[11:10])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice6 (
+  eye_slice slice6 (
     .clk(clk),
     .rst_n(slice_control[6][23]),
     .win_valid(win_valid[6]),
@@ -393,9 +380,7 @@ module skomer_eye #(
     .scan_out(scan_out[13:12])
   );
 
-  eye_slice #(
-    .TAPS(TAPS)
-  ) slice7 (
+  eye_slice slice7 (
     .clk(clk),
     .rst_n(slice_control[7][23]),
     .win_valid(win_valid[7]),
