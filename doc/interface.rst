@@ -251,9 +251,12 @@ is released the same way on ``lnk_clk``.
 
 ``rst_n`` alone clears all core state, the counters and the registers, ends any
 sweep and empties the readout buffer. The link side is not reset. A beat that is
-offered stays offered until it is taken. If a frame was open, that is its header
-was taken and its trailer was not, the link then sends one abort beat of all
-ones with ``lnk_last`` set, and only after it the header of a new frame.
+offered stays offered until it is taken. Whether a frame is open is decided
+after that beat is taken. If its header was taken and its trailer was not, the
+link then sends one abort beat of all ones with ``lnk_last`` set, and only after
+it the header of a new frame. Beats of the old frame that are first offered up
+to three ``lnk_clk`` periods after ``rst_n`` falls may still be sent before the
+abort beat, because the link side sees the core reset through a synchronizer.
 
 ``lnk_rst_n`` alone holds ``lnk_valid`` low and empties the readout buffer.
 Accumulation goes on. A sweep whose first counter read has not yet happened
@@ -261,8 +264,12 @@ waits until the link is out of reset and sends its whole frame then. A link
 reset that begins after the first read and before the link takes the trailer
 aborts the sweep. An aborted sweep with clear still reads and zeroes the
 remaining words without sending them, and an aborted sweep without clear stops
-reading. Either then passes to stopped after 32 more cycles. The next header
-carries the abort flag.
+reading. The remaining words are read at one a cycle, and the sweep passes to
+stopped 32 cycles after its last read. An aborted frame uses up its sequence
+number, and the next header carries the abort flag. The first read is not seen
+at the ports. It comes at the earliest in the cycle after the sweep command, so
+a link reset that the core sees within a few cycles of the command may either
+delay the sweep or abort it.
 
 With both resets together, each side follows its own reset and the frame is
 simply dropped.

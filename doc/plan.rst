@@ -138,8 +138,9 @@ the generated package is committed beside it. For each phase *f* of 32 and tap
 *j*, the tap stands at ``x = j - (TAPS/2 - 1) - f/32`` samples from the point.
 Its weight is ``sinc(x)`` times a Hann window ``0.5 + 0.5 cos(pi x / (TAPS/2))``.
 The weights of a phase are scaled to sum to 1, rounded to 1/256, and the
-rounding error is added to the largest tap so that every phase sums to exactly
-256. Each coefficient fits in 10 signed bits.
+rounding error is added to the largest tap, the lower one on a tie, so that
+every phase sums to exactly 256. For odd ``TAPS`` the window is zero beyond
+``TAPS/2``. Each coefficient fits in 10 signed bits.
 
 Update loop
 -----------
