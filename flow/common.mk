@@ -15,6 +15,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYPICAL_LIB_FILES)
 export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
+# the RTL uses SystemVerilog that only the slang frontend reads, and slang also keeps Liberty macros as black boxes
+export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc

@@ -16,9 +16,7 @@ export MACRO_FAST_LIB_FILES = $(ADDITIONAL_LIBS)
 export MACRO_TYPICAL_LIB_FILES = $(ADDITIONAL_LIBS)
 
 # synthesis
-# the macro is a black box from its Liberty, so its behavioural model stays out
-export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/designs/eye_slice.json \
-	--drop rtl/lib/fakeregfile_128x64.sv)
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/designs/eye_slice.json)
 
 # floorplan
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)

@@ -16,9 +16,8 @@ export MACRO_FAST_LIB_FILES = $(VIEW_DIR)/eye_slice_fast.lib
 export MACRO_TYPICAL_LIB_FILES = $(VIEW_DIR)/eye_slice_typical.lib
 
 # synthesis
-# the slice is a black box from its Liberty, so its own RTL stays out
-export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json \
-	--drop rtl/slice --drop rtl/lib/fakeregfile_128x64.sv)
+# the slice is a black box from its Liberty, so its RTL stays out (read, it would bring its local parameters onto every instance)
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json --drop rtl/slice)
 
 # floorplan
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
