@@ -587,6 +587,22 @@ module skomer_eye_tb;
         end
     endtask
 
+    // link reset held from one call to the next, off the edges of lnk_clk
+    task automatic hold_link(bit held);
+        while (near_edge($realtime, lnk_rise, link_period_ns)) begin
+            #0.013;
+        end
+        if (held) begin
+            link_reset_cycle = cycle;
+            lnk_rst_n = 0;
+            receiver.link_reset(cycle, 0);
+        end
+        else begin
+            lnk_rst_n = 1;
+            model.link_released(cycle);
+        end
+    endtask
+
     // An aborted sweep stays sweeping for 32 cycles after the abort, so a
     // start just before then must be ignored.
     task automatic probe_abort();
@@ -1044,60 +1060,72 @@ module skomer_eye_tb;
 
         // At the first read a link reset may let the sweep wait and send its
         // whole frame or abort it. Either way the block is still sweeping 30
-        // cycles later.
-        for (int delay = -4; delay < 4; delay++) begin
-            int unsigned t;
-            command(OP_START);
-            cycles(100);
-            command(OP_STOP);
-            wait_state(STOPPED);
-            t = next_cycle() + 6;
-            schedule_command(t, ((delay + 4) % 2) ? OP_SWEEP_CLEAR : OP_SWEEP);
-            while (int'(cycle) < int'(t) + delay) begin
-                @(posedge clk);
-            end
-            #(real'($urandom % period_ps) / 1000.0);
-            reset_pulse(0, 1, 25.0);
-            probe_abort();
-            begin
-                int unsigned waits = model.waits_decided;
-                string kind = ((delay + 4) % 2) ? "sweep with clear" : "sweep";
-                string outcome;
-                while (model.undecided()) begin
-                    cycles(1);
+        // cycles later. The latest resets come first, so a sweep that a reset
+        // meets at its first read follows an aborted sweep and not a whole
+        // frame, and a sweep without clear comes second, so that what it
+        // leaves shows in the next frame instead of being zeroed.
+        for (int delay = 5; delay >= -4; delay--) begin
+            for (int clear = 1; clear >= 0; clear--) begin
+                int unsigned t;
+                command(OP_START);
+                cycles(100);
+                command(OP_STOP);
+                wait_state(STOPPED);
+                t = next_cycle() + 6;
+                schedule_command(t, clear ? OP_SWEEP_CLEAR : OP_SWEEP);
+                while (int'(cycle) < int'(t) + delay) begin
+                    @(posedge clk);
                 end
-                outcome = (model.waits_decided != waits) ? "waited" : "aborted";
-                $display("link reset %0d cycles after a %s command: %s", delay, kind, outcome);
+                #(real'($urandom % period_ps) / 1000.0);
+                reset_pulse(0, 1, 25.0);
+                probe_abort();
+                begin
+                    int unsigned waits = model.waits_decided;
+                    string kind = clear ? "sweep with clear" : "sweep";
+                    string outcome;
+                    while (model.undecided()) begin
+                        cycles(1);
+                    end
+                    outcome = (model.waits_decided != waits) ? "waited" : "aborted";
+                    $display("link reset %0d cycles after a %s command: %s", delay, kind, outcome);
+                end
+                wait_state(STOPPED);
             end
-            wait_state(STOPPED);
         end
         $display("link reset at the first read: %0d sweeps waited, %0d aborted", model.waits_decided, model.aborts_decided);
 
-        // sweep with clear commanded while the link is held in reset
-        command(OP_START);
-        cycles(300);
-        command(OP_STOP);
-        wait_state(STOPPED);
-        while (near_edge($realtime, lnk_rise, link_period_ns)) begin
-            #0.013;
-        end
-        lnk_rst_n = 0;
-        receiver.link_reset(cycle, 0);
-        cycles(20);
-        begin
+        // Sweeps commanded while the link is held in reset wait and send their
+        // whole frame after the release, which moves over consecutive cycles
+        // around the command and, for the last four, some 300 cycles after it.
+        // A reset lasts at least 20 ns, so the shortest begins 26 cycles
+        // before the command.
+        for (int step = 0; step < 20; step++) begin
+            int lead [4] = '{26, 60, 170, 400};
+            int release_delay = (step < 16) ? step / 2 - 3 : step + 280;
+            bit clear = step % 2;
             int unsigned done = receiver.frames_done;
-            command(OP_SWEEP_CLEAR);
-            cycles(300);
-            while (near_edge($realtime, lnk_rise, link_period_ns)) begin
-                #0.013;
+            int unsigned t;
+            command(OP_START);
+            cycles(100 + step * 7);
+            command(OP_STOP);
+            wait_state(STOPPED);
+
+            // reset, command, release
+            hold_link(1);
+            t = next_cycle() + lead[(step + step / 4) % 4];
+            schedule_command(t, clear ? OP_SWEEP_CLEAR : OP_SWEEP);
+            while (int'(cycle) < int'(t) + release_delay) begin
+                @(posedge clk);
             end
-            lnk_rst_n = 1;
-            model.link_released(cycle);
+            #(real'($urandom % period_ps) / 1000.0);
+            hold_link(0);
+
+            // the whole frame, and with clear zeroed counters in the next one
             wait_frames(done + 1);
             wait_state(STOPPED);
         end
 
-        // and the counters were cleared behind it
+        // and the counters were cleared behind the last
         command(OP_START);
         cycles(200);
         sweep_frame(0);
@@ -1250,6 +1278,7 @@ module skomer_eye_tb;
         case (test_name)
             "saturate": watchdog_us = 260;
             "workload": watchdog_us = 40;
+            "reset_link": watchdog_us = 250;
             default: watchdog_us = 60;
         endcase
         fork
