@@ -64,15 +64,17 @@ top-place: top-global-place
 top-check:
 	$(call flow_script,$(TOP_FLOW),flow/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(TOP_RESULTS)/3_place.odb,FLOORPLAN CHECK PASS,$(TOP_LOGS))
 
-# constraints against the limits, before routing
+# constraints against the limits, before routing; the top is judged on its netlist, since CI does not place it
 early:
 	signoff run signoff/eye_slice.toml -j $(NUM_CORES) --early $(SLICE_RESULTS)/3_place.odb --out build/signoff-early/eye_slice
-	signoff run signoff/skomer_eye.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early/skomer_eye
+	signoff run signoff/skomer_eye.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-early/skomer_eye
 
-# the landing's flow: the slice through global placement, its floorplan check and both levels' constraints
-ci: slice-global-place
-	$(SLICE_FLOW) place
-	$(MAKE) slice-check early
+# the landing's flow: the slice through placement with its gates and floorplan check, the top's netlist, both levels' constraints
+ci: slice-place
+	$(MAKE) slice-check
+	$(MAKE) slice-abstract
+	$(MAKE) top-synth
+	$(MAKE) early
 
 clean-slice:
 	rm -rf build/flow/eye_slice

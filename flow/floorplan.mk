@@ -1,3 +1,4 @@
+# every figure is worked out once, because make would otherwise run awk again for each exported use
 calc = $(if $(1),$(shell awk 'BEGIN { printf "%.3f", $(1) }'))
 
 # slice outline
@@ -18,8 +19,8 @@ TOP_CHANNEL   ?= 4
 TOP_MARGIN    ?= 0.54
 TOP_PIN_BAND  ?= 60
 
-TOP_WIDTH  = $(call calc,$(TOP_WEST) + $(SLICE_COUNT) * $(SLICE_WIDTH) + ($(SLICE_COUNT) - 1) * $(TOP_CHANNEL) + $(TOP_EAST))
-TOP_HEIGHT = $(call calc,$(TOP_SPINE) + $(SLICE_HEIGHT) + $(TOP_NORTH))
+TOP_WIDTH  := $(call calc,$(TOP_WEST) + $(SLICE_COUNT) * $(SLICE_WIDTH) + ($(SLICE_COUNT) - 1) * $(TOP_CHANNEL) + $(TOP_EAST))
+TOP_HEIGHT := $(call calc,$(TOP_SPINE) + $(SLICE_HEIGHT) + $(TOP_NORTH))
 
 export SLICE_WIDTH SLICE_HEIGHT SLICE_SOUTH_STRIP SLICE_COUNT
 export TOP_WEST TOP_EAST TOP_SPINE TOP_NORTH TOP_CHANNEL TOP_PIN_BAND

@@ -16,11 +16,13 @@ export MACRO_FAST_LIB_FILES = $(ADDITIONAL_LIBS)
 export MACRO_TYPICAL_LIB_FILES = $(ADDITIONAL_LIBS)
 
 # synthesis
-export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/designs/eye_slice.json)
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/designs/eye_slice.json)
+endif
 
 # floorplan
-export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
-export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(call calc,$(SLICE_WIDTH) - $(SLICE_MARGIN)) $(call calc,$(SLICE_HEIGHT) - $(SLICE_MARGIN))
+export DIE_AREA := 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA := $(SLICE_MARGIN) $(SLICE_MARGIN) $(call calc,$(SLICE_WIDTH) - $(SLICE_MARGIN)) $(call calc,$(SLICE_HEIGHT) - $(SLICE_MARGIN))
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_pdn.tcl
 
@@ -43,7 +45,7 @@ export EXPECTED_TOP_LAYER = M6
 export EXPECTED_SUPPLY_LAYER = M6
 export SLICE_UTILIZATION = 53
 export UTILIZATION_TOLERANCE = 5
-export ECO_SLOT_LEFT = $(call calc,0.62 * $(SLICE_WIDTH))
-export ECO_SLOT_RIGHT = $(call calc,0.66 * $(SLICE_WIDTH))
+export ECO_SLOT_LEFT := $(call calc,0.62 * $(SLICE_WIDTH))
+export ECO_SLOT_RIGHT := $(call calc,0.66 * $(SLICE_WIDTH))
 export SCAN_CHAINS = 0
 export SCAN_CHAIN_MAX = 2500

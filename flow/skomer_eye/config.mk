@@ -17,11 +17,13 @@ export MACRO_TYPICAL_LIB_FILES = $(VIEW_DIR)/eye_slice_typical.lib
 
 # synthesis
 # the slice is a black box from its Liberty, so its RTL stays out (read, it would bring its local parameters onto every instance)
-export VERILOG_FILES ?= $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json --drop rtl/slice)
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json --drop rtl/slice)
+endif
 
 # floorplan
-export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(call calc,$(TOP_WIDTH) - $(TOP_MARGIN)) $(call calc,$(TOP_HEIGHT) - $(TOP_MARGIN))
+export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) $(call calc,$(TOP_WIDTH) - $(TOP_MARGIN)) $(call calc,$(TOP_HEIGHT) - $(TOP_MARGIN))
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
 export MESH_PITCH = 20
