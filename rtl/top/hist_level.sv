@@ -9,41 +9,58 @@ module hist_level (
   output logic [23:0]      level_odd
 );
 
-  // local copy of the window, written only while stopped
-  logic [4:0] first;
-  logic [4:0] last;
+  // bins inside the window, written only while stopped
+  logic [31:0] in_window;
 
   always_ff @(posedge clk) begin
-    first <= window_first;
-    last <= window_last;
-  end
-
-  // bins of this step inside the window
-  logic [2:0]  group;
-  logic [20:0] partial;
-  logic [23:0] level_sum;
-  logic [23:0] level_next;
-
-  assign group = step[2:0];
-
-  always_comb begin
-    partial = '0;
-    for (int j = 0; j < 4; j++) begin
-      if ({group, 2'(j)} >= first && {group, 2'(j)} <= last) begin
-        partial = partial + {2'b0, sums[j]};
-      end
+    for (int b = 0; b < 32; b++) begin
+      in_window[b] <= 5'(b) >= window_first && 5'(b) <= window_last;
     end
   end
 
-  // a level's sum over its eight steps
-  assign level_next = (group == 3'd0 ? 24'd0 : level_sum) + {3'b0, partial};
+  // bins of this step inside the window, summed in two stages ahead of the level
+  logic [3:0]       mask;
+  logic [3:0][18:0] masked;
+  logic [19:0]      low_pair;
+  logic [19:0]      high_pair;
+  logic [20:0]      partial_sum;
+  logic [1:0]       add;
+  logic             level_first;
+  logic [1:0]       level_last_even;
+
+  // steps come at least two cycles apart, so the mask of the coming step is ready a cycle early
+  always_ff @(posedge clk) begin
+    mask <= in_window[4*step[2:0] +: 4];
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : lane
+    assign masked[j] = mask[j] ? sums[j] : 19'd0;
+  end
 
   always_ff @(posedge clk) begin
-    if (step_valid) begin
+    low_pair <= {1'b0, masked[0]} + {1'b0, masked[1]};
+    high_pair <= {1'b0, masked[2]} + {1'b0, masked[3]};
+    partial_sum <= {1'b0, low_pair} + {1'b0, high_pair};
+    add <= {add[0], step_valid};
+    level_first <= step[2:0] == 3'd0;
+    level_last_even <= {level_last_even[0], step[2:0] == 3'd7 && !step[3]};
+  end
+
+  // a level's sum over its eight steps
+  logic [23:0] level_sum;
+  logic [23:0] level_next;
+
+  assign level_next = level_sum + {3'b0, partial_sum};
+
+  // a level's first step clears the sum a cycle before it adds, when the level beat before is out
+  always_ff @(posedge clk) begin
+    if (add[1]) begin
       level_sum <= level_next;
-      if (group == 3'd7 && !step[3]) begin
+      if (level_last_even[1]) begin
         level_even <= level_next;
       end
+    end else if (add[0] && level_first) begin
+      level_sum <= '0;
     end
   end
 

@@ -113,9 +113,20 @@ module rec_decode #(
   assign accepted = accept_start | accept_stop | accept_clear | accept_sweep | accept_write;
 
   assign start = accept_start;
-  assign write_enable = accept_write;
-  assign write_addr = command[17:16];
-  assign write_data = command[15:0];
+
+  // a register write lands a cycle late, which no port shows because writes are taken only while stopped
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= accept_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= command[17:16];
+    write_data <= command[15:0];
+  end
 
   // control state
   always_ff @(posedge clk) begin
@@ -182,7 +193,8 @@ module rec_decode #(
   // per-cycle counts, finished a cycle later when the next word's valid is known
   logic [3:0]      dropped_lanes;
   logic [3:0]      length_rejects;
-  logic [3:0]      ignored_commands;
+  logic [3:0]      commands;
+  logic            command_accepted;
   logic [7:0]      pending;
   logic [7:0][4:0] pending_sample;
   logic            snapshot;
@@ -190,7 +202,8 @@ module rec_decode #(
   always_ff @(posedge clk) begin
     dropped_lanes <= popcount(is_ui & {8{!running}});
     length_rejects <= popcount(is_ui & ~length_ok & {8{running}});
-    ignored_commands <= popcount(is_command) - {3'b0, accepted};
+    commands <= popcount(is_command);
+    command_accepted <= accepted;
     pending <= lane_dispatch;
     snapshot <= accept_sweep;
     for (int i = 0; i < 8; i++) begin
@@ -207,6 +220,19 @@ module rec_decode #(
     end
   end
 
+  // per-cycle increments, registered ahead of the counters
+  logic [3:0] dropped_increment;
+  logic [3:0] rejected_increment;
+  logic [3:0] ignored_increment;
+  logic       snapshot_now;
+
+  always_ff @(posedge clk) begin
+    dropped_increment <= dropped_lanes;
+    rejected_increment <= length_rejects + popcount(touch_rejects);
+    ignored_increment <= commands - {3'b0, command_accepted};
+    snapshot_now <= snapshot;
+  end
+
   // saturating counts and the header snapshot
   logic [15:0] dropped;
   logic [15:0] rejected;
@@ -215,16 +241,16 @@ module rec_decode #(
   logic [15:0] rejected_next;
   logic [15:0] ignored_next;
 
-  assign dropped_next = saturate_add(dropped, dropped_lanes);
-  assign rejected_next = saturate_add(rejected, length_rejects + popcount(touch_rejects));
-  assign ignored_next = saturate_add(ignored, ignored_commands);
+  assign dropped_next = saturate_add(dropped, dropped_increment);
+  assign rejected_next = saturate_add(rejected, rejected_increment);
+  assign ignored_next = saturate_add(ignored, ignored_increment);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dropped <= '0;
       rejected <= '0;
       ignored <= '0;
-    end else if (snapshot) begin
+    end else if (snapshot_now) begin
       dropped <= '0;
       rejected <= '0;
       ignored <= '0;
@@ -236,7 +262,7 @@ module rec_decode #(
   end
 
   always_ff @(posedge clk) begin
-    if (snapshot) begin
+    if (snapshot_now) begin
       header_counts <= {ignored_next, rejected_next, dropped_next};
     end
   end

@@ -45,6 +45,22 @@ module sweep_ctrl (
   logic       aborted;
   logic [7:0] sequence_count;
 
+  // sweep command from the west end
+  logic go;
+  logic go_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      go <= 1'b0;
+    end else begin
+      go <= sweep_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    go_clear <= sweep_clear;
+  end
+
   // trailer taken, a toggle from the link side
   logic toggle_seen;
   logic toggle_last;
@@ -96,9 +112,9 @@ module sweep_ctrl (
       end
       case (state)
         IDLE: begin
-          if (sweep_go) begin
+          if (go) begin
             state <= WAIT;
-            clear <= sweep_clear;
+            clear <= go_clear;
           end
         end
         WAIT: begin
@@ -134,7 +150,8 @@ module sweep_ctrl (
             swp_addr <= step;
             swp_clear <= clear;
             reserved <= reserved + 5'(need);
-            gap <= need - 2'd1;
+            // the level beat after an odd level is written two cycles after the eye beats
+            gap <= need == 2'd3 ? 2'd3 : 2'd1;
             step <= step + 10'd1;
             if (step == 10'd1023) begin
               state <= TAIL;
