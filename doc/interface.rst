@@ -264,8 +264,9 @@ waits until the link is out of reset and sends its whole frame then. A link
 reset that begins after the first read and before the link takes the trailer
 aborts the sweep. An aborted sweep with clear still reads and zeroes the
 remaining words without sending them, and an aborted sweep without clear stops
-reading. The remaining words are read at one a cycle, and the sweep passes to
-stopped 32 cycles after its last read. An aborted frame uses up its sequence
+reading when the core sees the link reset. The remaining words of a clearing
+sweep are read at one a cycle. Either sweep passes to stopped 32 cycles after
+its last read, or after the abort is seen when it stops reading. An aborted frame uses up its sequence
 number, and the next header carries the abort flag. The first read is not seen
 at the ports. It comes at the earliest in the cycle after the sweep command, so
 a link reset that the core sees within a few cycles of the command may either
