@@ -137,6 +137,7 @@ package eye_model_pkg;
 
         // counters and registers
         int unsigned count [SLICES][BINS][LEVELS];
+        int unsigned saturated_hits [SLICES][BINS];
         int dwell;
         int offset;
         int band_low;
@@ -194,6 +195,9 @@ package eye_model_pkg;
         function void reset();
             foreach (count[i, b, l]) begin
                 count[i][b][l] = 0;
+            end
+            foreach (saturated_hits[i, b]) begin
+                saturated_hits[i][b] = 0;
             end
             dwell = 64;
             offset = 0;
@@ -415,6 +419,9 @@ package eye_model_pkg;
             foreach (count[i, b, l]) begin
                 count[i][b][l] = 0;
             end
+            foreach (saturated_hits[i, b]) begin
+                saturated_hits[i][b] = 0;
+            end
         endfunction
 
         // window check and the four points of one UI
@@ -441,6 +448,9 @@ package eye_model_pkg;
             for (int k = 0; k < 4; k++) begin
                 int level = point_level(start_sample, fraction, length, phase, k, earlier, word, later);
                 int bin = 8 * k + phase;
+                if (count[lane][bin][level] == COUNT_MAX) begin
+                    saturated_hits[lane][bin]++;
+                end
                 count[lane][bin][level] = saturate_count(count[lane][bin][level]);
             end
         endfunction

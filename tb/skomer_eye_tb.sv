@@ -551,6 +551,13 @@ module skomer_eye_tb;
         end
     endtask
 
+    // wait until the model has processed this many running cycles
+    task automatic wait_running(int unsigned count);
+        while (model.running_count < count) begin
+            cycles(1);
+        end
+    endtask
+
     // sweep and read the whole frame
     task automatic sweep_frame(bit clear);
         int unsigned done = receiver.frames_done;
@@ -716,9 +723,15 @@ module skomer_eye_tb;
         sweep_frame(0);
     endtask
 
-    // one counter of slice 0 driven past 65,535, and the three header
-    // counts past theirs
+    // every lane of every bank of slice 0 driven past 65,535, a counter of
+    // each other slice past it, and the three header counts past theirs
     task automatic test_saturate();
+        int saturate_dwell = 52000;
+        int periods [4][8] = '{'{1, 7, 1, 1, 5, 1, 1, 1},
+                               '{1, 1, 1, 1, 2, 2, 2, 2},
+                               '{1, 2, 2, 2, 1, 1, 2, 2},
+                               '{1, 2, 2, 2, 2, 2, 1, 1}};
+        int least_hits = COUNT_MAX;
         ready_mode = READY_ALWAYS;
         power_up();
         traffic = TRAFFIC_RANDOM;
@@ -730,28 +743,41 @@ module skomer_eye_tb;
         traffic = TRAFFIC_REGIONS;
         samples = SAMPLES_REGIONS;
         region_values = '{-120};
-        region_percent = '{99, 99, 99, 99, 99, 99, 70, 60};
+        region_percent = '{99, 99, 99, 99, 99, 99, 88, 85};
         write_register(0, 17000);
         command(OP_START);
         cycles(8 * 17000);
         command(OP_STOP);
         wait_state(STOPPED);
 
-        // the bins of p = 0 past 65,535, and the counts past theirs
+        // The bins of p = 0 to 3 are lanes 0 to 3 of the four banks. Slice 0
+        // takes a UI in every cycle and passes 65,535 in each phase, the other
+        // slices in the one phase where their period is 1, and the sums of
+        // p = 1 to 3 pass 393,216. Lanes 2, 3 and 5 to 7 drive the rejected
+        // and ignored counts past theirs in p = 0.
         region_percent = '{100, 100, 100, 100, 100, 100, 100, 100};
-        lanes_rejected = '{0, 0, 1, 1, 0, 0, 0, 0};
-        lanes_unknown = '{0, 0, 0, 0, 0, 1, 1, 1};
-        lane_period = '{1, 7, 1, 1, 5, 1, 1, 1};
-        write_register(0, 65535);
+        write_register(0, saturate_dwell);
         command(OP_START);
-        cycles(50000);
+        wait_state(RUNNING);
+        for (int phase = 0; phase < 4; phase++) begin
+            lane_period = periods[phase];
+            lanes_rejected = '{0, 0, phase == 0, phase == 0, 0, 0, 0, 0};
+            lanes_unknown = '{0, 0, 0, 0, 0, phase == 0, phase == 0, phase == 0};
+
+            // hits 4 to 1 cycles apart on the saturated counters of slice 0
+            wait_running((phase + 1) * saturate_dwell - 1210);
+            for (int period = 4; period >= 1; period--) begin
+                lane_period[0] = period;
+                cycles(300);
+            end
+        end
         command(OP_STOP);
         wait_state(STOPPED);
-        lanes_rejected = '{0, 0, 0, 0, 0, 0, 0, 0};
-        lanes_unknown = '{0, 0, 0, 0, 0, 0, 0, 0};
+        lane_period = periods[0];
         lanes_enabled = '{1, 1, 0, 0, 1, 0, 0, 0};
 
         // the saturated counter keeps 65,535 under hits 1 to 4 cycles apart
+        // from the start of a run
         for (int period = 4; period >= 1; period--) begin
             lane_period[0] = period;
             command(OP_START);
@@ -765,6 +791,28 @@ module skomer_eye_tb;
         if (model.count[0][0][49] != COUNT_MAX || receiver.last_header[47:0] != 48'hffff_ffff_ffff) begin
             fail("saturate: the stimulus did not saturate the counter and the counts");
         end
+
+        // lanes at 65,535 and hit again, of the 16 in bins of p = 0 to 3
+        for (int slice = 0; slice < SLICES; slice++) begin
+            int held = 0;
+            for (int phase = 0; phase < 4; phase++) begin
+                for (int bank = 0; bank < 4; bank++) begin
+                    int bin = 8 * bank + phase;
+                    if (model.count[slice][bin][49] == COUNT_MAX && model.saturated_hits[slice][bin] > 0) begin
+                        held++;
+                        if (slice == 0 && model.saturated_hits[slice][bin] < least_hits) begin
+                            least_hits = model.saturated_hits[slice][bin];
+                        end
+                    end
+                end
+            end
+            $display("saturate: slice %0d holds 65,535 in %0d lanes", slice, held);
+            if ((slice == 0) ? (held != 16) : (held == 0)) begin
+                fail($sformatf("saturate: slice %0d holds 65,535 in %0d lanes", slice, held));
+            end
+        end
+        $display("saturate: each lane of slice 0 hit at least %0d times at 65,535, bin 4 level 49 sums to %0d",
+                 least_hits, model.bin_sum(4, 49));
     endtask
 
     // every command in every state
@@ -1276,7 +1324,7 @@ module skomer_eye_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         case (test_name)
-            "saturate": watchdog_us = 260;
+            "saturate": watchdog_us = 420;
             "workload": watchdog_us = 40;
             "reset_link": watchdog_us = 250;
             default: watchdog_us = 60;
