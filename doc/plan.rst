@@ -50,15 +50,21 @@ Levels
 ==============  =============  =========  ===============================  =============================
 Level           Module         Copies     Planned cells                    Macros
 ==============  =============  =========  ===============================  =============================
-top             ``skomer_eye``  1         18,000 of its own                none
+top             ``skomer_eye``  1         38,400 of its own                none
 partition       ``eye_slice``   8         27,000 each                      8 ``fakeregfile_128x64`` each
 ==============  =============  =========  ===============================  =============================
 
 The slice is hardened once and placed eight times as ``slice0`` (west) to
 ``slice7``. The filter size ``TAPS`` is a parameter of both levels. Six taps
-were planned and four to eight are accepted. It is set after the first
-synthesis to bring the placed slice nearest 27,000 cells, and the runs record
-the counts for every value tried.
+were planned and four to eight are accepted. Four taps bring the placed slice
+nearest 27,000 cells (26,681 with its tap cells, against 35,216 at six), so
+``TAPS`` is 4, and the slice is hardened with no parameter override.
+
+The top was estimated at 18,000 cells of its own. Its first synthesis gave
+38,400. The eight window cutters take 15,000 of them, because each holds two
+stages of a 32-way select over ten-bit samples, and the sample spine takes
+7,100. The spine has room for them, since its 35 x 510 um hold about 17,800 um2
+and 38,400 cells of about 0.15 um2 fill a third of that.
 
 Clocks and modes
 ----------------
