@@ -30,6 +30,10 @@ if {$mode eq "func"} {
   # shift mode holds the chains shifting and the synchronizers bypassed
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # test_mode is static, so the flow holds its functional value, because
+  # free it times the reset bypass muxes as a 941 ps path to every register
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
