@@ -88,6 +88,6 @@ pictures:
 	mkdir -p build/pictures
 	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_DEF=build/pictures/eye_slice.def openroad -exit -no_splash flow/scripts/write_def.tcl
 	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/eye_slice.def $(PICTURES)/eye_slice_placed.png 400 1400
-	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/eye_slice.def $(PICTURES)/eye_slice_placed_small.png 110 400
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=build/pictures/skomer_eye.def openroad -exit -no_splash flow/scripts/write_def.tcl
 	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/skomer_eye.def $(PICTURES)/skomer_eye_placed.png 1600 800 $(SLICE_RESULTS)/eye_slice.lef
+	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/skomer_eye.def $(PICTURES)/skomer_eye_placed_small.png 400 200 $(SLICE_RESULTS)/eye_slice.lef

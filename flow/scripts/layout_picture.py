@@ -12,7 +12,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [lef_dir + "asap7_tech_1x_201209.lef"] \
     + [lef_dir + f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")] \
     + [lef_dir + "fakeregfile_128x64.lef"] \
-    + sys.argv[5:]
+    + [os.path.abspath(name) for name in sys.argv[5:]]
 options.lefdef_config.macro_resolution_mode = 1
 
 view = lay.LayoutView()
