@@ -28,7 +28,7 @@ the placed cell area with the macros.
      - not run
      - not run
      - 6,509 um2
-     - slice_taps.rst
+     - Slice size and TAPS
    * - slice, TAPS 4
      - 235d4fb
      - placement
@@ -38,7 +38,7 @@ the placed cell area with the macros.
      - not run
      - not run
      - 5,472 um2
-     - slice_taps.rst
+     - Slice size and TAPS
    * - slice, TAPS 4 default
      - c3885bd
      - placement
@@ -48,7 +48,7 @@ the placed cell area with the macros.
      - not run
      - not run
      - 5,521 um2
-     - first_placement.rst
+     - First placement of both levels
    * - top, test_mode free
      - d661af4
      - placement
@@ -58,7 +58,7 @@ the placed cell area with the macros.
      - not run
      - not run
      - not measured
-     - top_test_mode.rst
+     - Top placement and the test_mode input
    * - top
      - fb2fb9f
      - placement
@@ -68,4 +68,4 @@ the placed cell area with the macros.
      - not run
      - not run
      - 4,994 um2 of cells
-     - first_placement.rst
+     - First placement of both levels
