@@ -18,7 +18,8 @@ export MACRO_TYPICAL_LIB_FILES = $(VIEW_DIR)/eye_slice_typical.lib
 # synthesis
 # the slice is a black box from its Liberty, so its RTL stays out (read, it would bring its local parameters onto every instance)
 ifeq ($(origin VERILOG_FILES),undefined)
-export VERILOG_FILES := $(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json --drop rtl/slice)
+export VERILOG_FILES := $(filter-out %/rtl/lib/clock_gate.sv,$(shell python3 $(PROJECT_DIR)/flow/scripts/filelist.py $(PROJECT_DIR)/design.json --drop rtl/slice)) \
+	$(PROJECT_DIR)/flow/scripts/clock_gate_cell.sv
 endif
 
 # floorplan

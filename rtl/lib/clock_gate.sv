@@ -7,7 +7,7 @@ module clock_gate (
 
   logic enable_latched;
 
-  // the flow maps this body to ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK)
+  // simulation model; synthesis takes the ICGx1 instance of the flow instead
   always_latch begin
     if (!clk) begin
       enable_latched = enable | test_enable;
