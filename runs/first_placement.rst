@@ -2,10 +2,10 @@ First placement of both levels
 ==============================
 
 Both levels were placed at full size, the slice from commit c3885bd and the
-top from commit fb2fb9f with eight copies of that slice's placed abstract.
+top from commits fb2fb9f and 7ec7de5 with eight copies of that slice's placed
+abstract.
 Timing is setup at SS with 5% OCV and 28 ps of uncertainty on ideal clocks,
-with the flow's ``test_mode`` held at 0. Scan flops are not in yet, and the
-clock gates are the ``clock_gate`` wrapper's latch and AND gate.
+with the flow's ``test_mode`` held at 0. Scan flops are not in yet.
 
 Slice
 -----
@@ -38,8 +38,8 @@ macros is sparse. That costs no timing now.
 Top
 ---
 
-The top met every path group but the clock-gating check of the discrete
-clock gates in the readout FIFO, which misses by 8.9 ps:
+The first top placement met every path group but the clock-gating check of
+the discrete clock gates in the readout FIFO, which missed by 8.9 ps:
 
 ::
 
@@ -47,22 +47,33 @@ clock gates in the readout FIFO, which misses by 8.9 ps:
     tns max -62.51
     buffer/slot[13].gate/_2_/B (AND2x2_ASAP7_75t_SL)  913.00  921.94   -8.94 (VIOLATED)
 
-The gate's enable latch is open while ``clk`` is low, so its input borrows up
-to the rising edge and the AND gate's gating check then has nothing left. The
-kit's ICG cell closes that loop inside the cell, so mapping the wrapper to it
-is the fix, and it is open. The ``lnk_clk`` paths have 692 ps of slack.
+The ``clock_gate`` wrapper's model is a latch open while ``clk`` is low and an
+AND gate, and synthesis built exactly that. The latch's input borrows up to the
+rising edge, and the AND gate's gating check then had nothing left. The top's
+synthesis now takes a view of the wrapper that instantiates the kit's ICG
+cell, which holds that loop inside the cell (commit 7ec7de5). Placed again,
+every path group meets:
 
-The top holds 40,925 cells, 4,892 of them tap cells and 3,486 repair buffers,
+::
+
+    wns max 0.00
+    tns max 0.00
+    buffer/slot[9].gate/gate/SE (ICGx1_ASAP7_75t_L)  856.45  826.15   30.30 (MET)
+
+The worst path is now ``scan_en`` to the ICG test enables, which the flow
+leaves free, with 30 ps to spare. The ``lnk_clk`` paths have 679 ps.
+
+The top holds 40,698 cells, 4,892 of them tap cells and 3,509 repair buffers,
 against 38,400 from synthesis. The picture is
 ``pictures/skomer_eye_placed.png``.
 
-==============================  =========  ==========
-Figure after placement          slice      top
-==============================  =========  ==========
-WNS at SS                       +153 ps    -8.9 ps
-TNS at SS                       0          -62.5 ps
-placed cells                    27,224     40,925
-standard-cell area              3,274 um2  4,994 um2
-==============================  =========  ==========
+==============================  =========  =================  ===============
+Figure after placement          slice      top, latch gates   top, ICG cells
+==============================  =========  =================  ===============
+WNS at SS                       +153 ps    -8.9 ps            +30 ps
+TNS at SS                       0          -62.5 ps           0
+placed cells                    27,224     40,925             40,698
+standard-cell area              3,274 um2  4,994 um2          4,972 um2
+==============================  =========  =================  ===============
 
 Hold, the clock trees, routing and everything after them were not run.

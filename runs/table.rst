@@ -59,7 +59,7 @@ the placed cell area with the macros.
      - not run
      - not measured
      - Top placement and the test_mode input
-   * - top
+   * - top, latch clock gates
      - fb2fb9f
      - placement
      - -8.9 ps
@@ -68,4 +68,14 @@ the placed cell area with the macros.
      - not run
      - not run
      - 4,994 um2 of cells
+     - First placement of both levels
+   * - top, ICG clock gates
+     - 7ec7de5
+     - placement
+     - +30 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,972 um2 of cells
      - First placement of both levels

@@ -43,6 +43,5 @@ WNS, ``lnk_clk``                    -1,128 ps        +706 ps
 TNS                                 -196,717 ps      0
 ==================================  ===============  ===================
 
-The +17 ps is the half-cycle path into the latch of a discrete clock gate. The
-``clock_gate`` wrapper still synthesizes to a latch and an AND gate rather than
-the kit's ICG cell, which is open.
+The +17 ps is the half-cycle path into the latch of a discrete clock gate,
+which the next placement, with the kit's ICG cell in the wrapper, removed.
