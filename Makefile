@@ -1,6 +1,6 @@
 NUM_CORES ?= 8
 VARIANT ?= base
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 # the platform sets DONT_USE_CELLS with '=', so only the command line can add the four-drive flop
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)"
@@ -18,8 +18,8 @@ define flow_script
 	grep -q '^$(5)' $(6)/$(3).log
 endef
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-abstract slice-cts
-.PHONY: top-synth top-floorplan top-global-place top-place top-check
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-abstract slice-cts slice-grt slice-route slice-final
+.PHONY: top-synth top-floorplan top-global-place top-place top-check top-cts top-grt top-route top-final
 .PHONY: early ci clean-slice clean-top pictures
 
 # slice
@@ -37,6 +37,15 @@ slice-place: slice-global-place
 
 slice-cts: slice-place
 	$(SLICE_FLOW) cts
+
+slice-grt: slice-cts
+	$(SLICE_FLOW) grt
+
+slice-route: slice-grt
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
 
 slice-check:
 	$(call flow_script,$(SLICE_FLOW),flow/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(SLICE_RESULTS)/3_place.odb,FLOORPLAN CHECK PASS,$(SLICE_LOGS))
@@ -60,6 +69,18 @@ top-global-place: top-floorplan
 
 top-place: top-global-place
 	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 top-check:
 	$(call flow_script,$(TOP_FLOW),flow/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(TOP_RESULTS)/3_place.odb,FLOORPLAN CHECK PASS,$(TOP_LOGS))

@@ -224,34 +224,55 @@ if {$design eq "eye_slice"} {
 }
 
 # scan chains, traced from each scan input through the scan data pins to a scan output
+# each hop searches the buffer and inverter tree behind one output, since repair may have buffered it together with functional loads
+proc next_hop {net} {
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set later {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list end [$bterm getName]] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} { return [list flop [[$inst findITerm QN] getNet]] }
+
+        # a hardened block's chain is checked at its own level, so the trace jumps to the block's matching output
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> index]} {
+          return [list block [[$inst findITerm "scan_out$index"] getNet] [$inst getName]]
+        }
+
+        set inputs 0
+        set outputs {}
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal]} { incr inputs }
+          if {[$other isOutputSignal]} { lappend outputs $other }
+        }
+        if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend later [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set front $later
+  }
+  return [list none]
+}
+
 proc follow {net} {
   set flops 0
+  set blocks {}
   set seen {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        incr flops
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      set outputs {}
-      foreach other [$inst getITerms] {
-        if {[$other isOutputSignal]} { lappend outputs $other }
-      }
-      if {[llength $outputs] == 1 && [llength [$inst getITerms]] <= 5 && [[$inst getMaster] getType] eq "CORE"} {
-        set next [[lindex $outputs 0] getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL" || [dict exists $seen [$next getName]]} {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { return [list $flops [$bterm getName]] }
-      }
-      return [list $flops ""]
-    }
+    lassign [next_hop $net] kind next name
+    if {$kind eq "end"} { return [list $flops $next $blocks] }
+    if {$kind eq "none" || $next eq "NULL" || [dict exists $seen [$next getName]]} { return [list $flops "" $blocks] }
+    if {$kind eq "flop"} { incr flops }
+    if {$kind eq "block"} { lappend blocks $name }
     dict set seen [$next getName] 1
     set net $next
   }
@@ -263,9 +284,10 @@ if {$::env(SCAN_CHAINS) == 0} {
   set chains 0
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
-    lassign [follow [$bterm getNet]] flops end
-    judge [expr {$flops > 0 && $end ne "" && $flops <= $::env(SCAN_CHAIN_MAX)}] \
-      "scan chain [$bterm getName]: $flops flops to [expr {$end eq "" ? "no scan output" : $end}]"
+    lassign [follow [$bterm getNet]] flops end blocks
+    set through [expr {[llength $blocks] ? " through [join $blocks {, }]" : ""}]
+    judge [expr {($flops > 0 || [llength $blocks] == 1) && $end ne "" && $flops <= $::env(SCAN_CHAIN_MAX)}] \
+      "scan chain [$bterm getName]: $flops flops$through to [expr {$end eq "" ? "no scan output" : $end}]"
     incr chains
   }
   judge [expr {$chains == $::env(SCAN_CHAINS)}] "scan chains: $chains, $::env(SCAN_CHAINS) expected"

@@ -32,6 +32,11 @@ export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 
+# scan
+# flops become scan flops after the floorplan and are stitched after a first placement, in chains of SCAN_CHAIN_PORTS
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
 # placement
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
@@ -40,9 +45,14 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L L
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/pre_final.tcl

@@ -14,6 +14,13 @@ output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# scan flops replace the plain flops after the floorplan, and the chains are stitched after a first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted in the layout, so only the functional mode is compared with the RTL"
+
 [[mode]]
 name = "func"
 sdc = ["flow/eye_slice/constraints.sdc"]

@@ -26,6 +26,9 @@ export CORE_AREA := $(SLICE_MARGIN) $(SLICE_MARGIN) $(call calc,$(SLICE_WIDTH) -
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/slice_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/slice_pdn.tcl
 
+# scan
+export SCAN_CHAIN_PORTS = clk {0 1}
+
 # pins
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -47,5 +50,5 @@ export SLICE_UTILIZATION = 53
 export UTILIZATION_TOLERANCE = 5
 export ECO_SLOT_LEFT := $(call calc,0.62 * $(SLICE_WIDTH))
 export ECO_SLOT_RIGHT := $(call calc,0.66 * $(SLICE_WIDTH))
-export SCAN_CHAINS = 0
+export SCAN_CHAINS = 2
 export SCAN_CHAIN_MAX = 2500

@@ -1,8 +1,84 @@
-# port budgets now count from the built tree, so read the constraints again before repair
+# clock arrivals from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# register files a little ahead of the flops, so that their 50 ps input hold needs few buffers
+# each one climbs from its nearest leaf buffer's input toward the root until its clock pins arrive early enough
+set macro_lead 30
+set block [ord::get_db_block]
+if {[llength $::macro_clocks]} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_name $pin] ni {wclk rclk}} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set target [expr {$total / $count - $macro_lead}]
+  puts "clock tree: flops' mean arrival [format %.1f [expr {$total / $count}]] ps, register files aimed at [format %.1f $target] ps"
+
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    lappend leaves $inst
+  }
+
+  set macros {}
+  foreach {pin net} $::macro_clocks {
+    dict lappend macros [$pin getInst] $pin
+  }
+  dict for {macro pins} $macros {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      error "clock tree: no leaf buffer near [$macro getName]"
+    }
+
+    # a buffer of its own beside the clock pins, fed one level higher each time it arrives too late
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_macro_[$macro getId]"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_macro_[$macro getId]"]
+    [$buffer findITerm Y] connect $output
+    foreach pin $pins {
+      $pin connect $output
+    }
+    set input [$buffer findITerm A]
+    set driver $nearest
+    for {set level 0} {$level < 3} {incr level} {
+      set net [[$driver findITerm A] getNet]
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$macro getName]/wclk] arrival_max_rise]
+      set upper ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+          set upper [$iterm getInst]
+        }
+      }
+      if {$arrival <= $target || $upper eq ""} break
+      $input disconnect
+      set driver $upper
+    }
+    puts "clock tree: [$macro getName] from [$net getName], arrival [format %.1f $arrival] ps"
+  }
+  global_connect
+}
+
+# port budgets now count from the built tree, so read the constraints again before repair
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -29,6 +29,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
 export MESH_PITCH = 20
 
+# scan
+# chains 0 to 15 are the slices' own, brought straight to the ports in the RTL
+export SCAN_CHAIN_PORTS = clk {16 17 18} lnk_clk {19}
+
 # pins
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
@@ -47,5 +51,5 @@ export EXPECTED_TOP_LAYER = M7
 export EXPECTED_SUPPLY_LAYER = M9
 export TOP_CHANNEL_MAX = 12
 export TOP_UTILIZATION_MAX = 70
-export SCAN_CHAINS = 0
+export SCAN_CHAINS = 20
 export SCAN_CHAIN_MAX = 2500

@@ -251,7 +251,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1:0]),
-    .scan_out()
+    .scan_out(scan_out[1:0])
   );
 
   eye_slice slice1 (
@@ -272,7 +272,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:2]),
-    .scan_out()
+    .scan_out(scan_out[3:2])
   );
 
   eye_slice slice2 (
@@ -293,7 +293,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[5:4]),
-    .scan_out()
+    .scan_out(scan_out[5:4])
   );
 
   eye_slice slice3 (
@@ -314,7 +314,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:6]),
-    .scan_out()
+    .scan_out(scan_out[7:6])
   );
 
   eye_slice slice4 (
@@ -335,7 +335,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[9:8]),
-    .scan_out()
+    .scan_out(scan_out[9:8])
   );
 
   eye_slice slice5 (
@@ -356,7 +356,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:10]),
-    .scan_out()
+    .scan_out(scan_out[11:10])
   );
 
   eye_slice slice6 (
@@ -377,7 +377,7 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[13:12]),
-    .scan_out()
+    .scan_out(scan_out[13:12])
   );
 
   eye_slice slice7 (
@@ -398,13 +398,11 @@ module skomer_eye #(
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:14]),
-    .scan_out()
+    .scan_out(scan_out[15:14])
   );
 
-  // chains are stitched at scan insertion, and until then the slices' chain
-  // outputs are constant and have no timing arc in their views, so the ports
-  // are tied here to keep every output endpoint constrained
-  assign scan_out = '0;
+  // the top's own chains are stitched at scan insertion, which replaces these ties
+  assign scan_out[19:16] = '0;
 
   // slice sums
   logic             sum_valid;
