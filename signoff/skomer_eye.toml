@@ -48,6 +48,45 @@ name = "lnk_*"
 modes = ["shift"]
 output_ns = [0.0, 0.9]
 
+# scan flops replace the plain flops after the floorplan, and the chains are stitched after a first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted in the layout, so only the functional mode is compared with the RTL"
+
+# clock-domain crossings between clk and lnk_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["buffer.read_count[4]", "buffer.read_gray", "buffer.write_count[4]", "buffer.write_gray", "link.trailer_toggle"]
+reason = "the readout FIFO's Gray pointers, whose top bit synthesis shares with the binary count, and the trailer toggle, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.first", "core_reset_sync.q"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n"]
+to = ["link_reset_sync.first", "link_reset_sync.q"]
+modes = ["func"]
+reason = "lnk_rst_n is asserted asynchronously and released through a two-stage synchronizer on lnk_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_sync.q", "link_reset_sync.q"]
+modes = ["func"]
+reason = "each domain's reset release reaches the other domain through a two-stage synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["buffer.slot[*].stored"]
+to = ["link.lnk_data", "link.lnk_last"]
+reason = "FIFO words stay in their entry from the write until the read pointer passes them, and are read only once the synchronized write pointer shows them"
+
 [[mode]]
 name = "func"
 sdc = ["flow/skomer_eye/constraints.sdc"]
