@@ -45,7 +45,7 @@ if {[llength $::macro_clocks]} {
       error "clock tree: no leaf buffer near [$macro getName]"
     }
 
-    # a buffer of its own beside the clock pins, fed one level higher each time it arrives too late
+    # a buffer of its own beside the clock pins, fed one level higher each time it arrives too late, at most two levels up
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_macro_[$macro getId]"]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
@@ -56,7 +56,7 @@ if {[llength $::macro_clocks]} {
     }
     set input [$buffer findITerm A]
     set driver $nearest
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {1} {incr level} {
       set net [[$driver findITerm A] getNet]
       $input connect $net
       estimate_parasitics -placement
@@ -67,9 +67,12 @@ if {[llength $::macro_clocks]} {
           set upper [$iterm getInst]
         }
       }
-      if {$arrival <= $target || $upper eq ""} break
+      if {$arrival <= $target || $upper eq "" || $level == 2} break
       $input disconnect
       set driver $upper
+    }
+    if {[$input getNet] eq "NULL"} {
+      error "clock tree: [$macro getName] left without a clock"
     }
     puts "clock tree: [$macro getName] from [$net getName], arrival [format %.1f $arrival] ps"
   }

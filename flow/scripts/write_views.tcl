@@ -5,8 +5,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# functional constraints without driving cells, read after the tree if there is one
-set ::env(TIMING_MODE) func
+# the flow's constraints without driving cells, read after the tree if there is one
+# scan_en is free there, so the model keeps the scan inputs' checks that the top needs for its shift paths
+set ::env(TIMING_MODE) flow
 set ::env(TIMING_VIEW) 1
 set stage [string index $::env(VIEW_SOURCE) 0]
 if {$stage >= 4} {

@@ -10,6 +10,7 @@ export SDC_FILE = $(FLOW_SDC)
 # slice views, written from the slice's own database
 VIEW_DIR = $(PROJECT_DIR)/build/flow/eye_slice/results/asap7/eye_slice/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(VIEW_DIR)/eye_slice.lef
+export ADDITIONAL_GDS = $(VIEW_DIR)/6_final.gds
 export ADDITIONAL_LIBS = $(VIEW_DIR)/eye_slice_slow.lib
 export MACRO_SLOW_LIB_FILES = $(VIEW_DIR)/eye_slice_slow.lib
 export MACRO_FAST_LIB_FILES = $(VIEW_DIR)/eye_slice_fast.lib

@@ -35,9 +35,10 @@ if {$mode eq "func"} {
   # free it times the reset bypass muxes as a 941 ps path to every register
   set_case_analysis 0 [get_ports test_mode]
 
-  # scan_en is held in both sign-off modes and left free here only so that the shift paths are timed and repaired for hold,
-  # so its own fan-out to the scan flops and clock gates is not a path of either mode
-  set_false_path -from [get_ports scan_en]
+  # scan_en is held in both sign-off modes and left free here only so that the shift paths are timed and repaired for hold
+  # it changes only between shift and capture, at the 100 MHz shift clock, so its fan-out is bounded by one shift period and has no hold check
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # drivers and loads
@@ -63,13 +64,19 @@ set_output_delay {*}$link_outside -min 0 [get_ports {lnk_data* lnk_valid lnk_las
 # in shift mode test_mode routes the resets straight to the registers, so they need a budget too
 set core_half [expr {$core_period / 2.0}]
 set link_half [expr {$link_period / 2.0}]
+
 # chain 19 shifts the lnk_clk flops, so its two ports belong to lnk_clk
 set core_scan_in {}
 set core_scan_out {}
+set link_scan {}
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_full_name $port]
-  if {$name ni {scan_in[19] scan_out[19]}} {
-    lappend [expr {[string match scan_in* $name] ? "core_scan_in" : "core_scan_out"}] $port
+  if {$name in {scan_in[19] scan_out[19]}} {
+    dict set link_scan [string range $name 0 [expr {[string first {[} $name] - 1}]] $port
+  } elseif {[string match scan_in* $name]} {
+    lappend core_scan_in $port
+  } else {
+    lappend core_scan_out $port
   }
 }
 set core_controls [concat $core_scan_in [get_ports {test_mode scan_en rst_n}]]
@@ -77,10 +84,10 @@ set_input_delay {*}$core_outside -max $core_half $core_controls
 set_input_delay {*}$core_outside -min 0 $core_controls
 set_output_delay {*}$core_outside -max $core_half $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$link_outside -max $link_half [get_ports {scan_in\[19\]}]
-set_input_delay {*}$link_outside -min 0 [get_ports {scan_in\[19\]}]
-set_output_delay {*}$link_outside -max $link_half [get_ports {scan_out\[19\]}]
-set_output_delay {*}$link_outside -min 0 [get_ports {scan_out\[19\]}]
+set_input_delay {*}$link_outside -max $link_half [dict get $link_scan scan_in]
+set_input_delay {*}$link_outside -min 0 [dict get $link_scan scan_in]
+set_output_delay {*}$link_outside -max $link_half [dict get $link_scan scan_out]
+set_output_delay {*}$link_outside -min 0 [dict get $link_scan scan_out]
 set_input_delay {*}$link_outside -max $link_half [get_ports lnk_rst_n]
 set_input_delay {*}$link_outside -min 0 [get_ports lnk_rst_n]
 

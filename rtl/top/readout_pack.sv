@@ -79,8 +79,9 @@ module readout_pack (
   end
 
   // the sweep spaces its steps by the beats that each one writes
+  // the check waits for reset, since the registers hold any value before it
   always_ff @(posedge clk) begin
-    if (sending && sum_valid) begin
+    if (!reset && sending && sum_valid) begin
       assert (!second_due && !level_due);
     end
   end
