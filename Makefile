@@ -18,9 +18,9 @@ define flow_script
 	grep -q '^$(5)' $(6)/$(3).log
 endef
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-abstract slice-cts slice-grt slice-route slice-final
-.PHONY: top-synth top-floorplan top-global-place top-place top-check top-cts top-grt top-route top-final
-.PHONY: early ci clean-slice clean-top pictures
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-abstract slice-cts slice-grt slice-route slice-eco slice-final
+.PHONY: top-synth top-floorplan top-global-place top-place top-check top-cts top-grt top-route top-eco top-final
+.PHONY: early ci clean-slice clean-top pictures slice-views signoff
 
 # slice
 slice-synth:
@@ -44,18 +44,25 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-slice-final: slice-route
+# hold misses that only the extracted layout shows are repaired on the routed database, which the final stage then reads
+slice-eco: slice-route
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(SLICE_LOGS))
+
+slice-final: slice-eco
 	$(SLICE_FLOW) finish
 
 slice-check:
 	$(call flow_script,$(SLICE_FLOW),flow/check_floorplan.tcl,check_floorplan,CHECK_ODB=$(SLICE_RESULTS)/3_place.odb,FLOORPLAN CHECK PASS,$(SLICE_LOGS))
 
-# views of the placed slice for the top, one corner a session
+# views of the slice for the top, one corner a session; CI takes them from the placed slice, sign-off from the routed one
 VIEW_SOURCE ?= 3_place
 slice-abstract:
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE),VIEWS WRITTEN,$(SLICE_LOGS))
+
+slice-views: slice-final
+	$(MAKE) slice-abstract VIEW_SOURCE=6_final
 
 # top, with the slice as a macro
 top-synth:
@@ -79,7 +86,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_FLOW) route
 
-top-final: top-route
+top-eco: top-route
+	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(TOP_LOGS))
+
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 top-check:
@@ -102,6 +112,26 @@ clean-slice:
 
 clean-top:
 	rm -rf build/flow/skomer_eye
+
+# the project's own checks
+include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk
+
+# every level from the flow to GDS, then sign-off and the own checks, each run to its end so that every miss is seen
+OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets
+SIGNOFF_OUT = build/signoff
+signoff:
+	$(MAKE) slice-views
+	$(MAKE) top-final
+	mkdir -p $(SIGNOFF_OUT)
+	-signoff run signoff/eye_slice.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/eye_slice > $(SIGNOFF_OUT)/eye_slice.log 2>&1
+	-signoff run signoff/skomer_eye.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/skomer_eye > $(SIGNOFF_OUT)/skomer_eye.log 2>&1
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
+	done | tee $(SIGNOFF_OUT)/own_checks.log
+	tail -n 1 $(SIGNOFF_OUT)/eye_slice.log $(SIGNOFF_OUT)/skomer_eye.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eye_slice.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/skomer_eye.log
+	! grep -q FAIL $(SIGNOFF_OUT)/own_checks.log
 
 # layout pictures for runs/, from the placed databases
 PICTURES = runs/pictures

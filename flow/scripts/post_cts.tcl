@@ -45,8 +45,8 @@ if {[llength $::macro_clocks]} {
       error "clock tree: no leaf buffer near [$macro getName]"
     }
 
-    # a buffer of its own beside the clock pins, fed one level higher each time it arrives too late, at most two levels up
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_macro_[$macro getId]"]
+    # a small buffer of its own beside the clock pins, fed one level higher each time it arrives too late, at most two levels up
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_macro_[$macro getId]"]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block "clknet_macro_[$macro getId]"]
