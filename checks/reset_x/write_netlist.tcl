@@ -1,0 +1,3 @@
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_OUT)
+puts "NETLIST WRITTEN $::env(NETLIST_OUT)"
