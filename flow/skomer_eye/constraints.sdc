@@ -60,8 +60,7 @@ set_input_delay {*}$link_outside -min 0 [get_ports lnk_ready]
 set_output_delay {*}$link_outside -max 900 [get_ports {lnk_data* lnk_valid lnk_last}]
 set_output_delay {*}$link_outside -min 0 [get_ports {lnk_data* lnk_valid lnk_last}]
 
-# south edge, scan, test controls and resets, half a cycle outside
-# in shift mode test_mode routes the resets straight to the registers, so they need a budget too
+# south edge, scan and test controls, half a cycle outside
 set core_half [expr {$core_period / 2.0}]
 set link_half [expr {$link_period / 2.0}]
 
@@ -79,7 +78,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
     lappend core_scan_out $port
   }
 }
-set core_controls [concat $core_scan_in [get_ports {test_mode scan_en rst_n}]]
+set core_controls [concat $core_scan_in [get_ports {test_mode scan_en}]]
 set_input_delay {*}$core_outside -max $core_half $core_controls
 set_input_delay {*}$core_outside -min 0 $core_controls
 set_output_delay {*}$core_outside -max $core_half $core_scan_out
@@ -88,8 +87,18 @@ set_input_delay {*}$link_outside -max $link_half [dict get $link_scan scan_in]
 set_input_delay {*}$link_outside -min 0 [dict get $link_scan scan_in]
 set_output_delay {*}$link_outside -max $link_half [dict get $link_scan scan_out]
 set_output_delay {*}$link_outside -min 0 [dict get $link_scan scan_out]
-set_input_delay {*}$link_outside -max $link_half [get_ports lnk_rst_n]
-set_input_delay {*}$link_outside -min 0 [get_ports lnk_rst_n]
+
+# in shift mode test_mode routes the resets straight to the registers' reset logic, so they are timed like the other test controls
+# in the functional modes they are asynchronous, so they count from the clock edge itself and their bound below covers the path alone
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max $core_half [get_ports rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$link_outside -max $link_half [get_ports lnk_rst_n]
+  set_input_delay {*}$link_outside -min 0 [get_ports lnk_rst_n]
+} else {
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock lnk_clk 0 [get_ports lnk_rst_n]
+}
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
