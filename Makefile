@@ -44,11 +44,12 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-# hold misses that only the extracted layout shows are repaired on the routed database, which the final stage then reads
+# hold misses that only the extracted layout shows, repaired on the routed database, which the final stage would then read
+# the stage is not in the chain yet, because its detailed route on the whole database has not converged
 slice-eco: slice-route
 	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(SLICE_LOGS))
 
-slice-final: slice-eco
+slice-final: slice-route
 	$(SLICE_FLOW) finish
 
 slice-check:
@@ -89,7 +90,7 @@ top-route: top-grt
 top-eco: top-route
 	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(TOP_LOGS))
 
-top-final: top-eco
+top-final: top-route
 	$(TOP_FLOW) finish
 
 top-check:
@@ -116,29 +117,34 @@ clean-top:
 # the project's own checks
 include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk
 
-# every level from the flow to GDS, then sign-off and the own checks, each run to its end so that every miss is seen
+# every level from the flow to GDS, then sign-off of both levels and the own checks side by side, each run to its end so that every miss is seen
 OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets
 SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/eye_slice.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/eye_slice > $(SIGNOFF_OUT)/eye_slice.log 2>&1
-	-signoff run signoff/skomer_eye.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/skomer_eye > $(SIGNOFF_OUT)/skomer_eye.log 2>&1
+	signoff run signoff/eye_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/eye_slice > $(SIGNOFF_OUT)/eye_slice.log 2>&1 & \
+	signoff run signoff/skomer_eye.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/skomer_eye > $(SIGNOFF_OUT)/skomer_eye.log 2>&1 & \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
-	done | tee $(SIGNOFF_OUT)/own_checks.log
+	  $(MAKE) --no-print-directory $$check NUM_CORES=$(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
+	done > $(SIGNOFF_OUT)/own_checks.log; \
+	wait
+	cat $(SIGNOFF_OUT)/own_checks.log
 	tail -n 1 $(SIGNOFF_OUT)/eye_slice.log $(SIGNOFF_OUT)/skomer_eye.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eye_slice.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/skomer_eye.log
 	! grep -q FAIL $(SIGNOFF_OUT)/own_checks.log
 
-# layout pictures for runs/, from the placed databases
+# layout pictures for runs/, from the placed databases or, with PICTURE_STAGE=6_final, the routed ones
 PICTURES = runs/pictures
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME = $(if $(filter 6_final,$(PICTURE_STAGE)),routed,placed)
 pictures:
 	mkdir -p build/pictures
-	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_DEF=build/pictures/eye_slice.def openroad -exit -no_splash flow/scripts/write_def.tcl
-	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/eye_slice.def $(PICTURES)/eye_slice_placed.png 400 1400
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=build/pictures/skomer_eye.def openroad -exit -no_splash flow/scripts/write_def.tcl
-	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/skomer_eye.def $(PICTURES)/skomer_eye_placed.png 1600 800 $(SLICE_RESULTS)/eye_slice.lef
-	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/skomer_eye.def $(PICTURES)/skomer_eye_placed_small.png 400 200 $(SLICE_RESULTS)/eye_slice.lef
+	PICTURE_ODB=$(SLICE_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=build/pictures/eye_slice.def openroad -exit -no_splash flow/scripts/write_def.tcl
+	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/eye_slice.def $(PICTURES)/eye_slice_$(PICTURE_NAME).png 400 1400
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=build/pictures/skomer_eye.def openroad -exit -no_splash flow/scripts/write_def.tcl
+	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/skomer_eye.def $(PICTURES)/skomer_eye_$(PICTURE_NAME).png 1600 800 $(SLICE_RESULTS)/eye_slice.lef
+	$(PYTHON_EXE) flow/scripts/layout_picture.py build/pictures/skomer_eye.def $(PICTURES)/skomer_eye_$(PICTURE_NAME)_small.png 400 200 $(SLICE_RESULTS)/eye_slice.lef

@@ -42,8 +42,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
