@@ -43,14 +43,16 @@ reading of the plan. Bench runs are named by their plusargs.
        full while the column between the macros is 11% full.
      - serious
      - Each point has its own lane in row *k* between bank *k*'s macros.
-     - the slice placement and its density picture in runs/
+     - the routed slice (record First full pass, slice) and its sign-off
+       run, in which setup and hold pass
    * - 5
      - With the clock at the west end the east output registers sit 320 to
        380 ps down the tree and miss the output budget by up to 63 ps.
      - minor
      - ``clk`` enters at the middle of the south edge, and port budgets count
        from the mean arrival at the port registers.
-     - the placed and clock-tree timing of ``smp_in_*`` and ``smp_out_*``
+     - the top's timing after the clock tree (record First full pass, top),
+       where ``smp_out_valid`` is the worst clk endpoint at +30.6 ps
    * - 6
      - A level-offset write just after stop reaches points still in flight.
      - minor
@@ -77,14 +79,16 @@ reading of the plan. Bench runs are named by their plusargs.
      - minor
      - None. The requirements give only the maximum, so zero is the safe
        reading, and the cost is about 500 to 1,000 delay cells.
-     - the hold repair count of the first clock-tree run
+     - the top's hold repair after the tree, 3,955 buffers for 2,375
+       endpoints (record First full pass, top)
    * - 10
      - The top's units came to about 17,200 cells before adders, FIFO and
        repeaters, mostly eight 640-bit sample copies in the cutters.
      - minor
      - Each cutter registers only what its windows can reach, and the top's
        count is corrected from the first synthesis.
-     - the first synthesis, counted by unit
+     - the first synthesis, counted by unit (record First placement of both
+       levels), and 47,452 cells after global routing
    * - 11
      - A core reset while the link is stalled in mid-frame withdraws the
        offered beat and never sends ``lnk_last``, so the receiver joins the

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is setup at SS with 5%
-OCV and 28 ps of uncertainty, after placement with ideal clocks. Hold, overflow
-and DRC need a clock tree and routing, which no run has reached yet. Area is
-the placed cell area with the macros.
+OCV and 28 ps of uncertainty. Up to placement the clocks are ideal, after the
+tree they are propagated, and a routed row is sign-off's figure from extracted
+parasitics. Area is the cell area, with the macros where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,53 @@ the placed cell area with the macros.
      - not run
      - 4,972 um2 of cells
      - First placement of both levels
+   * - slice, scan flops in
+     - 4a972f6
+     - placement
+     - +123 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,767 um2
+     - Scan insertion and the slice's clock tree
+   * - top, scan flops in
+     - f0136ab
+     - placement
+     - +50 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,552 um2 of cells
+     - Scan insertion and the slice's clock tree
+   * - slice, register files on BUFx12
+     - f049013
+     - routing
+     - met
+     - 0
+     - -1.4 ps at FF
+     - 0
+     - 0
+     - 3,583 um2 of cells
+     - First full pass
+   * - slice, register files on BUFx4
+     - 252b268
+     - routing, sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 3,640 um2 of cells
+     - First full pass
+   * - top
+     - 252b268
+     - detailed routing, not converged
+     - +30.6 ps after the tree
+     - 0
+     - +7.5 ps after the tree
+     - 0
+     - 2,952 after 3 passes
+     - 6,102 um2 of cells
+     - First full pass
