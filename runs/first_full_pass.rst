@@ -3,9 +3,9 @@ First full pass
 
 The slice went from the scan netlist through the clock tree, routing and GDS
 to a whole sign-off run, at commit 252b268. The top went through its clock
-tree and global routing with the same flow, but without the reset budgets of
-commit b3bbd44 (see below), and its detailed routing had not converged when
-this record was written. ``make signoff`` has therefore not completed a run,
+tree and routing with the same flow, but without the reset budgets of commit
+b3bbd44 (see below), and its final stage had not ended when this record was
+written. ``make signoff`` has therefore not completed a run,
 and the slice's sign-off was run on its own.
 
 Slice
@@ -44,7 +44,14 @@ built a seven-level register tree of 301 leaf buffers for 5,313 flops. Hold
 repair after the tree inserted 3,955 buffers for 2,375 endpoints, most of them
 scan shift paths and the west inputs, and 890 more after global routing.
 Global routing had no overflow, at 14.9% usage. Detailed routing started from
-14,873 violations after its first pass.
+14,873 violations after its first pass, had 2,952 after the third and none
+after the 26th, in 2 hours 10 minutes on seven threads.
+
+::
+
+    Completing 100% with 0 violations.
+    Total wire length = 500508 um.
+    Elapsed time: 2:10:21[h:]min:sec. CPU time: user 46496.01 sys 715.55 (603%).
 
 Two constraint faults came up on the way. The placement gate stopped on 7,004
 unconstrained scan enable pins, because a full false path from ``scan_en`` in

@@ -121,11 +121,11 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - First full pass
    * - top
      - 252b268
-     - detailed routing, not converged
+     - detailed routing
      - +30.6 ps after the tree
      - 0
      - +7.5 ps after the tree
      - 0
-     - 2,952 after 3 passes
+     - 0 after 26 passes
      - 6,102 um2 of cells
      - First full pass
