@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 55 x 205 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 11270
+max = 11280

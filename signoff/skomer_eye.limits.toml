@@ -76,3 +76,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_ui_per_kcycle"
 min = 8000
+
+# outline fixed at RTL freeze: 508 x 250 um, about 2:1 west to east
+[[goal]]
+figure = "die_area_um2"
+min = 126900
+max = 127100
