@@ -44,12 +44,16 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-# hold misses that only the extracted layout shows, repaired on the routed database, which the final stage would then read
-# the stage is not in the chain yet, because its detailed route on the whole database has not converged
+# hold misses that only the extracted layout shows, repaired on the routed database, which the final stage then reads
+# the stamp is written after the database, so a repaired database does not start the stage again
 slice-eco: slice-route
-	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(SLICE_LOGS))
+	$(MAKE) $(SLICE_RESULTS)/eco_hold.done
 
-slice-final: slice-route
+$(SLICE_RESULTS)/eco_hold.done: $(SLICE_RESULTS)/5_route.odb
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(SLICE_LOGS))
+	touch $@
+
+slice-final: slice-eco
 	$(SLICE_FLOW) finish
 
 slice-check:
@@ -94,9 +98,13 @@ top-route: top-grt
 	$(TOP_FLOW) route
 
 top-eco: top-route
-	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(TOP_LOGS))
+	$(MAKE) $(TOP_RESULTS)/eco_hold.done
 
-top-final: top-route
+$(TOP_RESULTS)/eco_hold.done: $(TOP_RESULTS)/5_route.odb
+	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(TOP_LOGS))
+	touch $@
+
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 top-check:
@@ -121,11 +129,11 @@ clean-top:
 	rm -rf build/flow/skomer_eye
 
 # the project's own checks
-include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk
+include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk checks/port_trace.mk
 
 # every level from the flow to GDS, then sign-off of the slice and the top in turn, since the top's run reads the slice's verdict,
 # with the own checks beside them, each run to its end so that every miss is seen
-OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets
+OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets port-trace
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 signoff:

@@ -1,0 +1,1 @@
+bind skomer_eye port_recorder recorder (.*);
