@@ -28,7 +28,7 @@ export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) $(call calc,$(TOP_WIDTH) - $(TOP_MARGIN)) $(call calc,$(TOP_HEIGHT) - $(TOP_MARGIN))
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
-export MESH_PITCH = 20
+export MESH_PITCH = 10.8
 
 # scan
 # chains 0 to 15 are the slices' own, brought straight to the ports in the RTL
@@ -42,7 +42,16 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_resize.tcl
 export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AO22x1 OR2x2 OR2x2 XOR2x1 AND2x2
+
+# clock tree
+# the inputs lost 10 ps of hold between estimated and extracted parasitics, so the top keeps more margin
+export HOLD_SLACK_MARGIN = 25
+# the slices' clock pins are brought to the latest one's arrival, within the tolerance, by delay buffers
+export SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SLICE_CLOCK_TOLERANCE = 8
+export SLICE_CLOCK_BUFFERS_MAX = 6
 
 # routing
 export MAX_ROUTING_LAYER = M7
