@@ -52,6 +52,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+
+# hold repair on the routed database, when extraction leaves less hold than the trigger
+export ECO_HOLD_TRIGGER = 3
+export ECO_HOLD_MARGIN = 8
 export MIN_CLK_ROUTING_LAYER = M4
 
 # final

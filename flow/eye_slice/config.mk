@@ -40,6 +40,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/slice_global_place.tcl
 export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AO22x1 XOR2x1 AND2x2
 
+# clock tree
+# flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the slice keeps twice the top's margin
+export HOLD_SLACK_MARGIN = 20
+
 # routing
 export MAX_ROUTING_LAYER = M6
 

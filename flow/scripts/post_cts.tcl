@@ -79,6 +79,35 @@ if {[llength $::macro_clocks]} {
   global_connect
 }
 
+# slices late enough to match the latest one
+# the tree builder balances the slices' clock pins only coarsely against the clock gates on the macro tree, and their
+# arrivals spread by about 90 ps at SS, so each early slice gets delay buffers beside its clock pin, one at a time
+set slices [get_cells -quiet -filter "ref_name == eye_slice" *]
+if {[llength $slices]} {
+  set latest 0.0
+  foreach slice $slices {
+    set latest [expr {max($latest, [get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise])}]
+  }
+  set buffers 0
+  foreach slice $slices {
+    set name [get_full_name $slice]
+    set inst [$block findInst $name]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    for {set count 0} {$count < $::env(SLICE_CLOCK_BUFFERS_MAX)} {incr count} {
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      if {$arrival >= $latest - $::env(SLICE_CLOCK_TOLERANCE)} break
+      set net [get_nets -of_objects [get_pins $name/clk]]
+      insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) -net [get_full_name $net] -load_pins [get_pins $name/clk] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_slice_${name}_$count -net_name clknet_slice_${name}_$count
+      estimate_parasitics -placement
+      incr buffers
+    }
+    puts "clock tree: $name clock pin at [format %.1f [get_property [get_pins $name/clk] arrival_max_rise]] ps, latest slice [format %.1f $latest] ps"
+  }
+  puts "clock tree: $buffers delay buffers ahead of slice clock pins"
+}
+
 # port budgets now count from the built tree, so read the constraints again before repair
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
