@@ -47,20 +47,68 @@ if {[llength $floating]} {
   fail "[llength $floating] leaf inputs unconnected, the first: [lrange $floating 0 4]"
 }
 
-# parasitics, the slice's for each of its instances
+# parasitics, one file with each net that crosses a slice pin stitched from its top and slice parts
+# read_spef -path is not used, because it drops every coupling on the slice's port node, which is the slice pin
+# and so belongs to the top's net, and a slice output's long wire to its pin loses most of its capacitance
 if {$::env(FLAT_PARASITICS) eq "none"} {
   puts "note: no parasitics read, so wires count by pin load only and the figures are not sign-off figures"
   figure parasitics none
 } else {
-  set top_spef $::env(FLAT_TOP_SPEF)
-  set block_spef $::env(FLAT_BLOCK_SPEF)
-  readable $top_spef
-  readable $block_spef
-  step "read_spef $top_spef" { read_spef $top_spef }
-  foreach block $blocks {
-    step "read_spef -path $block $block_spef" { read_spef -path $block $block_spef }
+  readable $::env(FLAT_TOP_SPEF)
+  readable $::env(FLAT_BLOCK_SPEF)
+  set stitch_figures $::env(FLAT_STITCH_FIGURES)
+  readable $stitch_figures
+  set in [open $stitch_figures]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^(\w+) (\d+)$} $line -> name value]} {
+      fail "unparsed line in $stitch_figures: $line"
+      continue
+    }
+    figure $name $value
   }
+  close $in
+  foreach name {stitched_nets stitched_block_ports} {
+    if {![dict exists $figures $name] || [dict get $figures $name] == 0} {
+      fail "no $name in $stitch_figures"
+    }
+  }
+  if {[llength $failures]} { finish $title }
+  set spef $::env(FLAT_SPEF)
+  readable $spef
+  step "read_spef $spef" { read_spef $spef }
   check_annotation
+
+  # each stitched net must carry the capacitance of its top and slice parts, couplings grounded
+  set stitched_nets $::env(FLAT_STITCHED_NETS)
+  readable $stitched_nets
+  set in [open $stitched_nets]
+  set short {}
+  set checked 0
+  while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+) (\d+) (\S+)$} $line -> name parts expected] || ![string is double -strict $expected]} {
+      fail "unparsed line in $stitched_nets: $line"
+      continue
+    }
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      lappend short "$name (no such net)"
+      continue
+    }
+    set wire [$net wire_capacitance [sta::cmd_scene] max]
+    if {abs($wire - $expected) > 1e-3 * $expected + 1e-19} {
+      lappend short [format "%s (%.3f fF, SPEF %.3f fF)" $name [expr {$wire * 1e15}] [expr {$expected * 1e15}]]
+    }
+    incr checked
+  }
+  close $in
+  figure stitched_nets_checked $checked
+  if {$checked != [dict get $figures stitched_nets]} {
+    fail "$checked stitched nets listed in $stitched_nets, [dict get $figures stitched_nets] stitched"
+  }
+  figure stitched_nets_short [llength $short]
+  if {[llength $short]} {
+    fail "[llength $short] stitched nets read without all their capacitance, the first: [lrange $short 0 2]"
+  }
   figure parasitics spef
 }
 if {[llength $failures]} { finish $title }
