@@ -262,9 +262,16 @@ Clocking
 the spine, about 250 um each, to the slices' clock pins and the top's register
 groups, balanced to the latencies in the slices' timing models. Entering at the
 middle halves the trunk against a west entry, which keeps the east output
-registers near the mean arrival. In a slice the macro clock pins are on their
-own branch, about 30 ps ahead of the register leaves, so that the macro's 50 ps
-hold needs no buffer chains. ``lnk_clk`` has its own small tree in the east
+registers near the mean arrival. In a slice each register file's clock pins hang
+on a buffer of their own, fed from the tree one or two levels above the
+leaves. The plan first put them 30 ps ahead of the register leaves, but the
+tree has only five levels and the climb to an earlier node ends at the
+second, so the routed slice clocks its register files between 10 ps ahead of
+the flops' mean arrival and 13 ps behind it at SS (14 ps ahead to 2 ps behind
+at FF). A register file clocked d later than its writer needs 50 ps + d of
+minimum input delay, which the flow's hold repair gives, and the worst input
+keeps 16 ps of hold at FF. The read path loses the same d, which the slice's
+102 ps of setup margin covers. ``lnk_clk`` has its own small tree in the east
 strip.
 
 Timing budgets

@@ -4,12 +4,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set before [worst_slack -min]
-puts "eco: worst hold slack [format %.1f $before] ps before repair"
+
+# hold in sign-off's two modes, since the flow's own mode leaves scan_en free and times shift paths it need not
+proc worst_hold {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+  return [worst_slack -min]
+}
+set worst_mode func
+set before 1e30
+foreach mode {func shift} {
+  set slack [worst_hold $mode]
+  puts "eco: worst hold slack [format %.1f $slack] ps in $mode mode before repair"
+  if {$slack < $before} {
+    set before $slack
+    set worst_mode $mode
+  }
+}
 if {$before >= $::env(ECO_HOLD_TRIGGER)} {
   puts "ECO DONE: nothing to repair"
   exit
 }
+worst_hold $worst_mode
 set margin $::env(ECO_HOLD_MARGIN)
 
 remove_fillers
@@ -32,6 +48,8 @@ global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: worst hold slack [format %.1f [worst_slack -min]] ps after repair"
+foreach mode {func shift} {
+  puts "eco: worst hold slack [format %.1f [worst_hold $mode]] ps in $mode mode after repair"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO DONE: every net routed again"
