@@ -110,6 +110,22 @@ if {[llength $slices]} {
 
 # port budgets now count from the built tree, so read the constraints again before repair
 source $::env(FLOW_SDC)
+
+# inputs whose hold needs more margin than the rest, as if their data could come earlier than sign-off allows
+# the stage's written constraints keep it, so the repairs after global and detailed routing hold it too
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set ports [get_ports $::env(PORT_HOLD_PORTS)]
+  set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_HOLD_MARGIN) $ports
+  puts "hold: [llength $ports] inputs repaired with $::env(PORT_HOLD_MARGIN) ps more margin"
+}
+
+# the slice's timing view reads hold at its inputs up to 16 ps better than flat timing (ctl_swp_addr[8]: +7.8 ps
+# against -8.1 ps), since its one table a check does not hold the earliest path, so slice inputs get 16 ps more
+set slice_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == eye_slice" *] -filter "name == clk"]
+if {[llength $slice_clocks]} {
+  set_clock_uncertainty -hold [expr {8 + 16}] $slice_clocks
+  puts "hold: [llength $slice_clocks] slice clock pins repaired with 16 ps more margin"
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -46,8 +46,10 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_resize.tcl
 export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO22x1 AO22x1 OR2x2 OR2x2 XOR2x1 AND2x2
 
 # clock tree
-# the inputs lost 10 ps of hold between estimated and extracted parasitics, so the top keeps more margin
-export HOLD_SLACK_MARGIN = 25
+# the west inputs lost 10 ps of hold between estimated and extracted parasitics, so they keep 15 ps more
+# a margin of 25 ps on every endpoint ran out of buffers (RSZ-0060) on the scan paths, after 8,577 of them
+export PORT_HOLD_MARGIN = 15
+export PORT_HOLD_PORTS = smp_in_* rec_in_*
 # the slices' clock pins are brought to the latest one's arrival, within the tolerance, by delay buffers
 export SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_CLOCK_TOLERANCE = 8
