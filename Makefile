@@ -131,6 +131,9 @@ clean-top:
 # the project's own checks
 include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk checks/port_trace.mk
 
+# revision stop, patched from the base sources
+include eco/stop.mk
+
 # every level from the flow to GDS, then sign-off of the slice and the top in turn, since the top's run reads the slice's verdict,
 # with the own checks beside them, each run to its end so that every miss is seen
 OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets port-trace

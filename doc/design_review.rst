@@ -4,8 +4,10 @@ Skomer-EYE design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 plan or the interface document, and the test or run that covers it. Rows 1 to
-10 come from the review of the first plan and rows 11 to 15 from a second
-reading of the plan. Bench runs are named by their plusargs.
+10 come from the review of the first plan, rows 11 to 15 from a second
+reading of the plan and rows 16 to 20 from the review of the saturation-stop
+change (revision ``stop``). Bench runs are named by their plusargs, and those
+of revision ``stop`` run with ``+revision=stop``.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,48 @@ reading of the plan. Bench runs are named by their plusargs.
      - A sweep waits for the link to leave reset before its first read, and
        only a link reset after that read aborts it.
      - ``test=reset_link``
+   * - 16
+     - A sweep from running whose drain ends with a saturating write. The
+       header leaves before the stop is set, so it reports no saturation,
+       and the 19-bit sums cannot show one clipped counter.
+     - serious
+     - The header's status is taken only after the drain's last update has
+       had its three cycles. The header is loaded 38 cycles after the sweep
+       command at the earliest, and the drain's last flag sets the stop 19
+       cycles after it.
+     - ``test=stop_drain``, with the saturating write in each of the last
+       three update cycles before the header
+   * - 17
+     - The base bench's saturation run drives counters past 65,535 and
+       expects them all at 65,535, which revision ``stop`` cannot give.
+     - serious
+     - The reference model takes the revision as a parameter. Equality with
+       the base revision bit for bit is required only of runs in which no
+       counter saturates.
+     - the base runs with ``+revision=stop`` on revision ``stop``, among them
+       ``test=saturate``, and the port trace of ``test=workload`` on the
+       patched RTL (``make stop-port-trace``)
+   * - 18
+     - Each top leg of the stop path has half a cycle, since the slice's
+       port registers keep the other half. The upward leg runs about 212 um
+       through an eight-input OR and the downward leg drives eight pins over
+       413 um.
+     - serious
+     - Both legs are timed on the placed ECO database before routing.
+     - physical ECO timing run
+   * - 19
+     - A clear in the first stopped cycle and the flag of the drain's last
+       write arrive on one edge, and nothing says which wins.
+     - minor
+     - A release takes priority, and slice flags are ignored while clearing.
+       The stop is held at zero throughout the clearing state.
+     - ``test=stop_release``, with the saturating write at the end of the
+       drain and the clear in the first stopped cycle
+   * - 20
+     - A sweep with clear zeroes every counter while the stop holds, so the
+       next run counts nothing until a clear command.
+     - minor
+     - The end of a sweep with clear, aborted or not, also releases the stop
+       and the status bit, after that sweep's header has reported them.
+     - ``test=stop_drain`` and ``test=stop_release``, with sweeps with and
+       without clear while the stop holds and one aborted by a link reset

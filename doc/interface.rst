@@ -207,7 +207,8 @@ Bits     Content
 55:48    sequence number, 0 for the first frame after ``rst_n``
 56       abort, the previous sweep was aborted by a link reset
 57       clear, this sweep clears the counters behind the read
-63:58    0
+58       status ``saturated``, always 0 in the base revision (see Revision stop)
+63:59    0
 =======  ====================================================================
 
 The three counts saturate at 65,535. They cover the port cycles after the
@@ -316,3 +317,148 @@ after it. After ``rst_n`` or ``ctl_clear`` the slice zeroes its 128 words in
 128 cycles and ignores windows and sweep reads in that time. A clear during the
 zeroing starts it again. ``ctl_offset`` must be steady while windows are in
 flight.
+
+Revision stop
+-------------
+
+Revision ``stop`` adds a common stop on saturation to the design. When an
+update takes a counter of any slice to 65,535, all eight slices stop writing
+updates three cycles later, and the header's status bit ``saturated`` is set.
+Both hold until a release. The revision is built from the base revision's
+sources by the patch under ``eco/`` and from its layouts by an ECO, and both
+revisions are delivered. Everything stated above holds for revision ``stop``
+as well, except where this section says otherwise.
+
+Saturation and stop
+~~~~~~~~~~~~~~~~~~~
+
+An update saturates when the count it writes is 65,535, that is when it found
+the counter at 65,534. The count it finds may come from the macro or from an
+update of one of the three cycles before it, so merged hits in consecutive
+cycles saturate like any other. An update that finds its counter already at
+65,535 can come only in the two cycles after a saturation, so whether it
+counts as saturating is not seen. Each update is written at the end of a fixed
+port cycle after its UI record. A UI record in lane *i* of running port cycle
+*t* has its four counters written at the end of port cycle *t* + *W*, with *W*
+by lane as below. The base revision writes at the same cycles, but no port
+shows them there.
+
+==============  ======================
+Record lane     Write cycle *t* + *W*
+==============  ======================
+0 to 3          *t* + 15
+4 to 6          *t* + 16
+7               *t* + 17
+==============  ======================
+
+If a saturating update is written at the end of port cycle *c*, the updates
+of every slice that are written at the end of *c* + 1 and *c* + 2 are still
+written, and no update of any slice is written at the end of *c* + 3 or later
+until a release. A UI of lane *i* and port cycle *t* is therefore counted when
+*t* + *W* < *c* + 3 and not counted otherwise. A second saturation written at
+*c* + 1 or *c* + 2 changes nothing, and an update that would saturate at
+*c* + 3 or later leaves its counter at 65,534. The stop does not depend on the
+base phase, the bank, the macro or the lane, so a phase step changes nothing.
+
+While the stop holds, the control states, the commands, the dispatch and the
+header's counts behave as in the base revision. UI records are dispatched and
+counted and the update pipeline runs, but nothing that it computes is written,
+so the counters keep the eye as it stood after the writes of *c* + 2. The stop
+holds back only the update writes of the four banks of each slice. The zeroing
+after ``rst_n`` and after a clear, and the zero written behind each read of a
+sweep with clear, are written as in the base revision.
+
+Status bit
+~~~~~~~~~~
+
+``saturated`` is header bit 58 (see Readout frame). It is 1 in the header of
+every sweep from the first saturating write up to the next release, a sweep
+whose drain holds that write included, and 0 otherwise. In the base revision
+it is always 0.
+
+A header's status is taken after every update of the drain before it has been
+written and has had its three cycles, so a saturation in the last update
+cycles of a drain is reported by the sweep that follows it. With a sweep
+accepted in running in port cycle *t*, the drain's last update is written at
+the end of *t* + 17 and its flag sets the stop in *t* + 19. The header is
+loaded at the end of *t* + 38 at the earliest, later when the link is in reset
+or the readout buffer is full. A sweep accepted in stopped comes at least 16
+cycles after the last write of the drain before it.
+
+Release
+~~~~~~~
+
+The stop and the status bit are released together by each of the following,
+which all leave every counter at zero.
+
+==================================  ==================================================================
+Release                             When
+==================================  ==================================================================
+``rst_n``                           while the core is in reset and throughout the clearing after it
+clear command                       throughout the clearing that the command starts
+end of a sweep with clear           in the cycle the block passes from sweeping to stopped, after the
+                                    trailer is taken or after an aborted sweep's zeroing
+==================================  ==================================================================
+
+A release takes priority over a slice's flag that arrives on the same edge,
+and flags are ignored while clearing. The first run after a release counts
+every UI. A sweep without clear, aborted or not, releases nothing.
+
+Outcomes
+~~~~~~~~
+
+==============================================  ===================================================================
+Event                                           Outcome
+==============================================  ===================================================================
+saturation in several slices in one cycle       one stop, from *c* + 3 in every slice
+saturation in the drain before a sweep          reported in that sweep's header, in every cycle of the drain
+stop command while the stop holds               accepted as usual, and nothing is written in the drain
+start while the stop holds                      accepted, UIs are dispatched and counted, nothing is written
+register write while the stop holds             accepted in stopped as usual
+clear while the stop holds                      release, then 160 cycles of clearing as usual
+clear in the first stopped cycle after a drain  release, since the drain's last flag set the stop 14 cycles before
+sweep without clear while the stop holds        header with ``saturated`` at 1, the counters as after *c* + 2,
+                                                the stop holds after the sweep
+sweep with clear while the stop holds           header with ``saturated`` at 1, every counter read and zeroed,
+                                                release at the end of the sweep
+phase step                                      no effect on the stop
+``rst_n``                                       release, as of every core state
+``lnk_rst_n`` alone                             no effect on the stop, and a sweep that it aborts releases the stop
+                                                only if the sweep clears, once its zeroing ends
+both resets together                            release by ``rst_n``
+scan shift                                      the stop's registers are on the scan chains like every other
+                                                register and hold any value after a shift until ``rst_n``
+==============================================  ===================================================================
+
+Registers and pins
+~~~~~~~~~~~~~~~~~~
+
+The stop is carried by one register in each bank, two in each slice and one at
+the top. A saturating write at the end of cycle *c* passes them in turn.
+
+=======================  ===========  ===============  ==================================================
+Register                 Level        Holds it in      Content
+=======================  ===========  ===============  ==================================================
+``result_saturated``     each bank    *c*              the result register's update saturates
+``upd_saturated``        each slice   *c* + 1          OR of the slice's four bank flags, to the top
+``stop_hold``            top          *c* + 2 on       OR of the eight slices' flags, held until release,
+                                                       and the header's ``saturated``
+``stop_write``           each slice   *c* + 3 on       ``ctl_stop`` as registered, which holds back the
+                                                       update writes of all four banks
+=======================  ===========  ===============  ==================================================
+
+``upd_saturated`` and ``stop_write`` are reset by the slice's ``rst_n`` and
+``stop_hold`` by the core reset. Each slice gains one input and one output
+pin, both on its south edge. The top's pins do not change.
+
+=====================  =====  ============================================================
+Slice port             Dir    Content
+=====================  =====  ============================================================
+``ctl_stop``           in     the stop, a level from the top's ``stop_hold``
+``upd_saturated``      out    a bank of the slice wrote a saturating update in the cycle before
+=====================  =====  ============================================================
+
+Each top leg of the stop has half a cycle, since the slice's port register
+keeps the other half. The upward leg runs from eight slice pins through an
+eight-input OR to ``stop_hold``, and the downward leg from ``stop_hold`` to
+eight slice pins.

@@ -1,0 +1,276 @@
+--- a/rtl/slice/bank_update.sv
++++ b/rtl/slice/bank_update.sv
+@@ -15,6 +15,9 @@
+     output logic             sweep_valid,
+     output logic [63:0]      sweep_data,
+ 
++    input  logic             stop,
++    output logic             saturated,
++
+     output logic [1:0]       read_enable,
+     output logic [6:0]       read_address,
+     input  logic [1:0][63:0] read_data,
+@@ -61,12 +64,8 @@
+     logic [6:0]  result_word;
+     logic [3:0]  result_lane_hit;
+     logic [63:0] result_data;
+-    // The saturation stop of the later revision loads a slice output from
+-    // this flag, so synthesis keeps it although nothing reads it yet.
+-    /* verilator lint_off UNUSEDSIGNAL */
+     (* keep *)
+     logic        result_saturated;
+-    /* verilator lint_on UNUSEDSIGNAL */
+ 
+     logic        delay1_valid;
+     logic        delay1_macro;
+@@ -193,8 +192,11 @@
+         delay2_data <= delay1_data;
+     end
+ 
++    assign saturated = result_saturated;
++
+     // u4 write port
+     // Zeroing and the clear behind a sweep read write whole words of zero.
++    // The stop gates only the update term, so zeroing and clearing go on.
+     assign blank = zeroing || |clear_write;
+ 
+     always_comb begin
+@@ -209,8 +211,8 @@
+         end
+     end
+ 
+-    assign write_enable[0] = zeroing || clear_write[0] || (result_valid && !result_macro);
+-    assign write_enable[1] = zeroing || clear_write[1] || (result_valid && result_macro);
++    assign write_enable[0] = zeroing || clear_write[0] || (result_valid && !result_macro && !stop);
++    assign write_enable[1] = zeroing || clear_write[1] || (result_valid && result_macro && !stop);
+     assign write_data = blank ? '0 : result_data;
+ 
+     for (genvar i = 0; i < 4; i++) begin : mask
+--- a/rtl/slice/eye_slice.sv
++++ b/rtl/slice/eye_slice.sv
+@@ -15,9 +15,11 @@
+     input  logic [9:0]                ctl_swp_addr,
+     input  logic                      ctl_swp_clear,
+     input  logic [9:0]                ctl_offset,
++    input  logic                      ctl_stop,
+ 
+     output logic                      swp_valid,
+     output logic [63:0]               swp_data,
++    output logic                      upd_saturated,
+ 
+     // scan is inserted after synthesis
+     /* verilator lint_off UNUSEDSIGNAL */
+@@ -57,6 +59,9 @@
+     logic [3:0]                   bank_valid;
+     logic [3:0][63:0]             bank_data;
+ 
++    logic                         stop_write;
++    logic [3:0]                   bank_saturated;
++
+     // s1 port registers
+     always_ff @(posedge clk) begin
+         reset_n <= rst_n;
+@@ -85,6 +90,18 @@
+         offset <= ctl_offset;
+     end
+ 
++    // saturation stop, one register each way
++    always_ff @(posedge clk) begin
++        if (!reset_n) begin
++            stop_write <= 1'b0;
++            upd_saturated <= 1'b0;
++        end
++        else begin
++            stop_write <= ctl_stop;
++            upd_saturated <= |bank_saturated;
++        end
++    end
++
+     // s2 point positions
+     point_pos #(
+         .WIDTH(WIDTH)
+@@ -218,6 +235,8 @@
+             .sweep_clear(sweep_clear),
+             .sweep_valid(bank_valid[k]),
+             .sweep_data(bank_data[k]),
++            .stop(stop_write),
++            .saturated(bank_saturated[k]),
+             .read_enable(read_enable),
+             .read_address(read_address),
+             .read_data(read_data),
+--- a/rtl/top/rec_decode.sv
++++ b/rtl/top/rec_decode.sv
+@@ -11,6 +11,7 @@
+ 
+   output logic [7:0]   lane_dispatch,
+   output logic         running,
++  output logic         clearing,
+   output logic         start,
+   output logic         write_enable,
+   output logic [1:0]   write_addr,
+@@ -88,6 +89,7 @@
+   end
+ 
+   assign running = state == RUNNING;
++  assign clearing = state == CLEARING;
+   assign stopped = state == STOPPED;
+   assign lane_dispatch = is_ui & length_ok & {8{running}};
+ 
+--- a/rtl/top/readout_pack.sv
++++ b/rtl/top/readout_pack.sv
+@@ -8,6 +8,7 @@
+   input  logic             frame_abort,
+   input  logic [7:0]       frame_sequence,
+   input  logic [47:0]      header_counts,
++  input  logic             saturated,
+   input  logic             tail_grant,
+ 
+   input  logic             sum_valid,
+@@ -102,7 +103,7 @@
+       beat_valid <= 1'b0;
+       if (start && link_up) begin
+         beat_valid <= 1'b1;
+-        beat_data <= {6'b0, frame_clear, frame_abort, frame_sequence, counts};
++        beat_data <= {5'b0, saturated, frame_clear, frame_abort, frame_sequence, counts};
+         beat_last <= 1'b0;
+         sending <= 1'b1;
+         step <= '0;
+--- a/rtl/top/skomer_eye.sv
++++ b/rtl/top/skomer_eye.sv
+@@ -93,6 +93,7 @@
+ 
+   // commands and control state
+   logic         running;
++  logic         clearing;
+   logic         start;
+   logic         write_enable;
+   logic [1:0]   write_addr;
+@@ -114,6 +115,7 @@
+     .sweep_done(sweep_done),
+     .lane_dispatch(lane_dispatch),
+     .running(running),
++    .clearing(clearing),
+     .start(start),
+     .write_enable(write_enable),
+     .write_addr(write_addr),
+@@ -229,6 +231,24 @@
+     .slice_bundle(slice_control)
+   );
+ 
++  // saturation stop
++  // A flag is taken in any state but clearing, so a clear or a reset wins over
++  // the flag of a write in the last cycles of draining. The end of a sweep with
++  // clear releases the stop after its header has carried it.
++  logic [7:0] upd_saturated;
++  logic       stop_release;
++  logic       stop_hold;
++
++  assign stop_release = core_reset || clearing || (sweep_done && sweep_clear);
++
++  always_ff @(posedge clk) begin
++    if (stop_release) begin
++      stop_hold <= 1'b0;
++    end else if (|upd_saturated) begin
++      stop_hold <= 1'b1;
++    end
++  end
++
+   // slices
+   logic [7:0]       swp_valid;
+   logic [7:0][63:0] swp_data;
+@@ -246,8 +266,10 @@
+     .ctl_swp_addr(slice_control[0][10:1]),
+     .ctl_swp_clear(slice_control[0][0]),
+     .ctl_offset(slice_control[0][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[0]),
+     .swp_data(swp_data[0]),
++    .upd_saturated(upd_saturated[0]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[1:0]),
+@@ -267,8 +289,10 @@
+     .ctl_swp_addr(slice_control[1][10:1]),
+     .ctl_swp_clear(slice_control[1][0]),
+     .ctl_offset(slice_control[1][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[1]),
+     .swp_data(swp_data[1]),
++    .upd_saturated(upd_saturated[1]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[3:2]),
+@@ -288,8 +312,10 @@
+     .ctl_swp_addr(slice_control[2][10:1]),
+     .ctl_swp_clear(slice_control[2][0]),
+     .ctl_offset(slice_control[2][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[2]),
+     .swp_data(swp_data[2]),
++    .upd_saturated(upd_saturated[2]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[5:4]),
+@@ -309,8 +335,10 @@
+     .ctl_swp_addr(slice_control[3][10:1]),
+     .ctl_swp_clear(slice_control[3][0]),
+     .ctl_offset(slice_control[3][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[3]),
+     .swp_data(swp_data[3]),
++    .upd_saturated(upd_saturated[3]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[7:6]),
+@@ -330,8 +358,10 @@
+     .ctl_swp_addr(slice_control[4][10:1]),
+     .ctl_swp_clear(slice_control[4][0]),
+     .ctl_offset(slice_control[4][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[4]),
+     .swp_data(swp_data[4]),
++    .upd_saturated(upd_saturated[4]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[9:8]),
+@@ -351,8 +381,10 @@
+     .ctl_swp_addr(slice_control[5][10:1]),
+     .ctl_swp_clear(slice_control[5][0]),
+     .ctl_offset(slice_control[5][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[5]),
+     .swp_data(swp_data[5]),
++    .upd_saturated(upd_saturated[5]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[11:10]),
+@@ -372,8 +404,10 @@
+     .ctl_swp_addr(slice_control[6][10:1]),
+     .ctl_swp_clear(slice_control[6][0]),
+     .ctl_offset(slice_control[6][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[6]),
+     .swp_data(swp_data[6]),
++    .upd_saturated(upd_saturated[6]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[13:12]),
+@@ -393,8 +427,10 @@
+     .ctl_swp_addr(slice_control[7][10:1]),
+     .ctl_swp_clear(slice_control[7][0]),
+     .ctl_offset(slice_control[7][21:12]),
++    .ctl_stop(stop_hold),
+     .swp_valid(swp_valid[7]),
+     .swp_data(swp_data[7]),
++    .upd_saturated(upd_saturated[7]),
+     .test_mode(test_mode),
+     .scan_en(scan_en),
+     .scan_in(scan_in[15:14]),
+@@ -460,6 +496,7 @@
+     .frame_abort(frame_abort),
+     .frame_sequence(frame_sequence),
+     .header_counts(header_counts),
++    .saturated(stop_hold),
+     .tail_grant(tail_grant),
+     .sum_valid(sum_valid),
+     .sums(sums),
