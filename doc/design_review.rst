@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 plan or the interface document, and the test or run that covers it. Rows 1 to
 10 come from the review of the first plan, rows 11 to 15 from a second
-reading of the plan and rows 16 to 20 from the review of the saturation-stop
-change (revision ``stop``). Bench runs are named by their plusargs, and those
+reading of the plan, rows 16 to 20 from the review of the saturation-stop
+change (revision ``stop``) and rows 21 to 24 from a second reading of its
+specification. Bench runs are named by their plusargs, and those
 of revision ``stop`` run with ``+revision=stop``.
 
 .. list-table::
@@ -175,3 +176,53 @@ of revision ``stop`` run with ``+revision=stop``.
        and the status bit, after that sweep's header has reported them.
      - ``test=stop_drain`` and ``test=stop_release``, with sweeps with and
        without clear while the stop holds and one aborted by a link reset
+   * - 21
+     - The bank's flag is defined only as a saturating update in the result
+       register. Nothing says that it is 0 in a cycle without a valid update
+       or how a reset clears it, so a flag left by a run's last update, or
+       raised by a sweep reading a counter at 65,534, could set the stop
+       again after a release.
+     - serious
+     - The flag is loaded on every edge with the valid bit of the update in
+       u3, so it is 0 without a valid update, a sweep read included, except
+       in the first cycle of a slice reset, where ``upd_saturated`` is held at
+       0. The interface document says so.
+     - ``test=stop_drain``, in its last part, with a sweep without clear
+       over counters at 65,534 followed by a run that counts every UI, and
+       a saturation as the last update of a run, then a clear and a start
+       whose run counts every UI under a header with ``saturated`` at 0
+   * - 22
+     - The top's ECO may add or move at most 60 cells. The estimate left out
+       the column of header bit 58 through the packer, the 16-entry readout
+       buffer and the link register, which a base netlist without it would
+       need back, and the cells that legalization moves.
+     - minor
+     - The interface document gives the buffer's depth and an estimate by
+       item, 23 cells added and 46 with the moves. The base netlist keeps the
+       column, so the ECO only changes the packer's header load, and the
+       column is checked in the base database before the ECO starts.
+     - physical ECO cell count
+   * - 23
+     - A clear was said to release the stop throughout the clearing, but the
+       release is registered. ``stop_hold`` is still 1 in the first cycle in
+       which the control logic is clearing, and the slices' ``stop_write``
+       in the first two.
+     - minor
+     - The interface document gives the first cycle at 0 of both registers
+       for each release. No update is in flight then, so the ports do not
+       show it, and the bench checks the cycle of the stop, which does not
+       change.
+     - ``test=stop_release`` and ``test=stop_slices``, with an access in the
+       first cycle after each clear and the first gated write measured at
+       *c* + 3
+   * - 24
+     - A sweep with clear accepted while the stop holds is aborted by a link
+       reset after its header was loaded and before the link took it. The
+       header is lost and the release at the sweep's end clears the status
+       bit, so the saturation is never reported on the link.
+     - minor
+     - The interface document states that the abort flag of the next header
+       is then the only record. The RTL does not change.
+     - ``test=stop_release``, in its last part, with the header held by a
+       stalled link and then flushed, and the next header with abort at 1
+       and ``saturated`` at 0 over a run that counts every UI

@@ -11,28 +11,28 @@ with rising edge *t*, and an input present in port cycle *t* is sampled on edge
 Top ports
 ---------
 
-=========================  =====  =========  ===========  ================================================
-Port                       Dir    Clock      Edge         Content
-=========================  =====  =========  ===========  ================================================
-``clk``                    in                south        core clock, 941 ps
-``rst_n``                  in     async      west         core reset, active low
-``smp_in_data[319:0]``     in     ``clk``    west         32 ten-bit samples, sample 0 in bits 9:0 is oldest
-``smp_in_valid``           in     ``clk``    west         the sample word is valid
-``rec_in_data[191:0]``     in     ``clk``    west         8 record lanes of 24 bits, lane *i* in bits 24i+23:24i
-``rec_in_valid[7:0]``      in     ``clk``    west         lane *i* holds a record
-``smp_out_data[319:0]``    out    ``clk``    east         pass-through samples
-``smp_out_valid``          out    ``clk``    east         pass-through valid
-``lnk_clk``                in                east         readout link clock, 2.0 ns, asynchronous to ``clk``
-``lnk_rst_n``              in     async      east         link reset, active low
-``lnk_data[63:0]``         out    ``lnk_clk`` east        readout beat
-``lnk_valid``              out    ``lnk_clk`` east        a beat is offered
-``lnk_last``               out    ``lnk_clk`` east        the offered beat ends a frame
-``lnk_ready``              in     ``lnk_clk`` east        the receiver takes the offered beat
-``test_mode``              in     static     south        0 in functional operation
-``scan_en``                in     ``clk``    south        scan shift enable, 0 in functional operation
-``scan_in[19:0]``          in     ``clk``    south        scan chain inputs
-``scan_out[19:0]``         out    ``clk``    south        scan chain outputs
-=========================  =====  =========  ===========  ================================================
+=========================  =====  ===========  ===========  ================================================
+Port                       Dir    Clock        Edge         Content
+=========================  =====  ===========  ===========  ================================================
+``clk``                    in                  south        core clock, 941 ps
+``rst_n``                  in     async        west         core reset, active low
+``smp_in_data[319:0]``     in     ``clk``      west         32 ten-bit samples, sample 0 in bits 9:0 is oldest
+``smp_in_valid``           in     ``clk``      west         the sample word is valid
+``rec_in_data[191:0]``     in     ``clk``      west         8 record lanes of 24 bits, lane *i* in bits 24i+23:24i
+``rec_in_valid[7:0]``      in     ``clk``      west         lane *i* holds a record
+``smp_out_data[319:0]``    out    ``clk``      east         pass-through samples
+``smp_out_valid``          out    ``clk``      east         pass-through valid
+``lnk_clk``                in                  east         readout link clock, 2.0 ns, asynchronous to ``clk``
+``lnk_rst_n``              in     async        east         link reset, active low
+``lnk_data[63:0]``         out    ``lnk_clk``  east         readout beat
+``lnk_valid``              out    ``lnk_clk``  east         a beat is offered
+``lnk_last``               out    ``lnk_clk``  east         the offered beat ends a frame
+``lnk_ready``              in     ``lnk_clk``  east         the receiver takes the offered beat
+``test_mode``              in     static       south        0 in functional operation
+``scan_en``                in     ``clk``      south        scan shift enable, 0 in functional operation
+``scan_in[19:0]``          in     ``clk``      south        scan chain inputs
+``scan_out[19:0]``         out    ``clk``      south        scan chain outputs
+=========================  =====  ===========  ===========  ================================================
 
 Samples are two's complement. Sample *j* of a word is ``smp_in_data[10j+9:10j]``.
 Scan chains 2i and 2i + 1 pass through slice *i*. Chains 16 to 18 are the top's
@@ -285,27 +285,27 @@ Slice ports
 The top drives every slice input from a register and takes every slice output
 into a register. The slice registers every port.
 
-========================  =====  ============================================================
-Port                      Dir    Content
-========================  =====  ============================================================
-``clk``                   in     core clock
-``rst_n``                 in     synchronous reset, active low, from a top register
-``win_valid``             in     a window is offered
-``win_data``              in     ``10 * (TAPS + 5)`` bits, window sample *m* in bits 10m+9:10m
-``win_frac[4:0]``         in     ``start[4:0]``
-``win_len[7:0]``          in     ``length``
-``win_phase[2:0]``        in     base phase *p*
-``ctl_clear``             in     a pulse that starts zeroing every counter
-``ctl_swp_read``          in     read the word of sweep step ``ctl_swp_addr``
-``ctl_swp_addr[9:0]``     in     sweep step *s*
-``ctl_swp_clear``         in     with ``ctl_swp_read``, write zero behind the read
-``ctl_offset[9:0]``       in     level offset
-``swp_valid``             out    ``swp_data`` holds a sweep word
-``swp_data[63:0]``        out    counters of bins 4m to 4m + 3 of the word, lane *j* in bits 16j+15:16j
-``test_mode``, ``scan_en`` in    test controls
-``scan_in[1:0]``          in     scan chains
-``scan_out[1:0]``         out    scan chains
-========================  =====  ============================================================
+===========================  =====  ============================================================
+Port                         Dir    Content
+===========================  =====  ============================================================
+``clk``                      in     core clock
+``rst_n``                    in     synchronous reset, active low, from a top register
+``win_valid``                in     a window is offered
+``win_data``                 in     ``10 * (TAPS + 5)`` bits, window sample *m* in bits 10m+9:10m
+``win_frac[4:0]``            in     ``start[4:0]``
+``win_len[7:0]``             in     ``length``
+``win_phase[2:0]``           in     base phase *p*
+``ctl_clear``                in     a pulse that starts zeroing every counter
+``ctl_swp_read``             in     read the word of sweep step ``ctl_swp_addr``
+``ctl_swp_addr[9:0]``        in     sweep step *s*
+``ctl_swp_clear``            in     with ``ctl_swp_read``, write zero behind the read
+``ctl_offset[9:0]``          in     level offset
+``swp_valid``                out    ``swp_data`` holds a sweep word
+``swp_data[63:0]``           out    counters of bins 4m to 4m + 3 of the word, lane *j* in bits 16j+15:16j
+``test_mode``, ``scan_en``   in     test controls
+``scan_in[1:0]``             in     scan chains
+``scan_out[1:0]``            out    scan chains
+===========================  =====  ============================================================
 
 Sweep step *s* reads level ``s / 8``, bank ``(s / 2) mod 4`` and macro
 ``s mod 2`` of the slice. Its word holds time bins
@@ -389,20 +389,33 @@ Release
 ~~~~~~~
 
 The stop and the status bit are released together by each of the following,
-which all leave every counter at zero.
+which all leave every counter at zero. ``stop_hold`` takes the release on an
+edge and the slices' ``stop_write`` one edge later, as below. The control logic
+holds the state of port cycle *u* in cycle *u* + 1, since the records are
+registered at the ports.
 
-==================================  ==================================================================
-Release                             When
-==================================  ==================================================================
-``rst_n``                           while the core is in reset and throughout the clearing after it
-clear command                       throughout the clearing that the command starts
-end of a sweep with clear           in the cycle the block passes from sweeping to stopped, after the
-                                    trailer is taken or after an aborted sweep's zeroing
-==================================  ==================================================================
+=============================  ========================  ========================
+Release                        ``stop_hold`` 0 from      ``stop_write`` 0 from
+=============================  ========================  ========================
+``rst_n`` falling in *r*       *r* + 1                   *r* + 2
+clear accepted in *t*          *t* + 3                   *t* + 4
+end of a sweep with clear      *s* + 1                   *s* + 2
+=============================  ========================  ========================
 
-A release takes priority over a slice's flag that arrives on the same edge,
-and flags are ignored while clearing. The first run after a release counts
-every UI. A sweep without clear, aborted or not, releases nothing.
+Both stay 0 until a flag arrives after the release, and flags are ignored
+while the core is in reset and while clearing. With a clear accepted in port
+cycle *t*, the control logic is clearing in cycles *t* + 2 to *t* + 161, so
+``stop_hold`` is still 1 in the first of them and 0 from the second, and
+``stop_write`` is 0 one cycle later. No update is in flight then, because a
+clear is accepted only in stopped, and the zeroing is not gated, so the cycle
+of the release is not seen at the ports. After a sweep with clear, *s* is the
+first stopped port cycle, which follows the trailer or an aborted sweep's
+zeroing. A start accepted in *s* dispatches its first UI in *s* + 1, and that
+UI is written at the end of *s* + 16 at the earliest.
+
+A release takes priority over a slice's flag that arrives on the same edge.
+The first run after a release counts every UI. A sweep without clear, aborted
+or not, releases nothing.
 
 Outcomes
 ~~~~~~~~
@@ -425,10 +438,20 @@ phase step                                      no effect on the stop
 ``rst_n``                                       release, as of every core state
 ``lnk_rst_n`` alone                             no effect on the stop, and a sweep that it aborts releases the stop
                                                 only if the sweep clears, once its zeroing ends
+sweep with clear flushed by ``lnk_rst_n``       the header with ``saturated`` at 1 is lost unsent, the sweep's end
+                                                releases, and the next header has abort 1 and ``saturated`` 0
 both resets together                            release by ``rst_n``
 scan shift                                      the stop's registers are on the scan chains like every other
                                                 register and hold any value after a shift until ``rst_n``
 ==============================================  ===================================================================
+
+A sweep with clear accepted while the stop holds may be aborted by
+``lnk_rst_n`` after its header was loaded into the readout buffer and before
+the link took it. The link reset empties the buffer, so that header is never
+sent, and the end of the sweep still releases the stop and the status bit.
+The saturation is then not reported on the link at all, and the abort flag in
+the next header is the only record that a frame, and with it the status, was
+lost. The revision keeps this behaviour.
 
 Registers and pins
 ~~~~~~~~~~~~~~~~~~
@@ -439,7 +462,8 @@ the top. A saturating write at the end of cycle *c* passes them in turn.
 =======================  ===========  ===============  ==================================================
 Register                 Level        Holds it in      Content
 =======================  ===========  ===============  ==================================================
-``result_saturated``     each bank    *c*              the result register's update saturates
+``result_saturated``     each bank    *c*              the result register holds a valid update that
+                                                       saturates
 ``upd_saturated``        each slice   *c* + 1          OR of the slice's four bank flags, to the top
 ``stop_hold``            top          *c* + 2 on       OR of the eight slices' flags, held until release,
                                                        and the header's ``saturated``
@@ -447,9 +471,14 @@ Register                 Level        Holds it in      Content
                                                        update writes of all four banks
 =======================  ===========  ===============  ==================================================
 
-``upd_saturated`` and ``stop_write`` are reset by the slice's ``rst_n`` and
-``stop_hold`` by the core reset. Each slice gains one input and one output
-pin, both on its south edge. The top's pins do not change.
+``result_saturated`` is loaded on every edge from the valid bit and the hit
+lane's count of the update in u3, so outside the first cycle of a slice reset
+it is 0 whenever the result register holds no valid update, a sweep read
+included, and in that cycle ``upd_saturated``, held at 0 through the reset,
+does not pass it on. ``upd_saturated`` and ``stop_write`` are reset by the
+slice's ``rst_n`` and ``stop_hold`` by the core reset. Each slice gains one
+input and one output pin, both on its south edge. The top's pins do not
+change.
 
 =====================  =====  ============================================================
 Slice port             Dir    Content
@@ -462,3 +491,38 @@ Each top leg of the stop has half a cycle, since the slice's port register
 keeps the other half. The upward leg runs from eight slice pins through an
 eight-input OR to ``stop_hold``, and the downward leg from ``stop_hold`` to
 eight slice pins.
+
+Cells of the top's ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The physical ECO at the top may add or move at most 60 cells, repeaters
+included. A cell that legalization shifts to make room counts as moved, so
+the new cells go to free sites beside their nets. The status bit reaches the
+link through the packer's register ``beat_data``, the readout buffer of 16
+entries of 65 bits and the link's output register ``lnk_data``. The base
+revision's netlist and its routed database keep the whole column of bit 58,
+the packer's and the link's registers, the 16 entry registers and the read
+multiplexer, because synthesis does not find the bit constant, so the ECO
+only changes what the packer loads into it. The estimate below counts the
+cells by item.
+
+=================================================  =====
+Item                                               Cells
+=================================================  =====
+``stop_hold``                                      1
+eight-input OR of the slices' flags                3
+release and hold logic                             4
+status bit into the packer's header load           2
+repeaters on the upward leg                        4
+repeaters on the downward leg to eight pins        8
+repeater from ``stop_hold`` to the packer          1
+cells added                                        23
+cells moved, about one for each cell added         23
+total                                              46
+=================================================  =====
+
+If a later base netlist dropped the column, restoring it would add 16 entry
+registers, a 16-to-1 read multiplexer of about 10 cells, the two registers
+and about 4 cells of their inputs, some 32 cells. With their moves the total
+would then be about 110, and the limit of 60 could not be kept, so the column
+is checked in the base database before the ECO starts.

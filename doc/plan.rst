@@ -47,12 +47,12 @@ sweep time at 500 MHz               2,130 x 2.0 ns = 4.26 us, about 4,530 core c
 Levels
 ------
 
-==============  =============  =========  ===============================  =============================
-Level           Module         Copies     Planned cells                    Macros
-==============  =============  =========  ===============================  =============================
-top             ``skomer_eye``  1         38,400 of its own                none
-partition       ``eye_slice``   8         27,000 each                      8 ``fakeregfile_128x64`` each
-==============  =============  =========  ===============================  =============================
+==============  ===============  ======  ===============================  =============================
+Level           Module           Copies  Planned cells                    Macros
+==============  ===============  ======  ===============================  =============================
+top             ``skomer_eye``   1       38,400 of its own                none
+partition       ``eye_slice``    8       27,000 each                      8 ``fakeregfile_128x64`` each
+==============  ===============  ======  ===============================  =============================
 
 The slice is hardened once and placed eight times as ``slice0`` (west) to
 ``slice7``. The filter size ``TAPS`` is a parameter of both levels. Six taps

@@ -110,7 +110,7 @@
  
          // lanes at 65,535 and hit again, of the 16 in bins of p = 0 to 3
          for (int slice = 0; slice < SLICES; slice++) begin
-@@ -1277,6 +1336,375 @@
+@@ -1277,6 +1336,496 @@
          sweep_frame(0);
      endtask
  
@@ -404,6 +404,9 @@
 +                end
 +            endcase
 +        end
++
++        // a sweep over counters at 65,534, and a saturating last update of a run
++        stop_flag_cases();
 +    endtask
 +
 +    // a clear on the flag of the drain's last write, and link resets
@@ -481,12 +484,130 @@
 +        if (received_sum(2, FILL_LEVEL) != COUNT_MAX || model.gated != 4) begin
 +            fail("stop: the counter at p = 2 did not hold 65,535");
 +        end
++
++        // a sweep with clear flushed unsent by a link reset
++        stop_flush_case();
++    endtask
++
++    // A sweep reads counters through the update pipeline, so a read of a
++    // counter at 65,534 must set nothing. A saturating last update of a run
++    // must leave no flag behind that sets the stop again after a clear.
++    task automatic stop_flag_cases();
++        int unsigned t;
++        int unsigned sum;
++        // every bank of slice 3 at 65,534, then swept without clear while stopped
++        fill_start('{0, 0, 0, COUNT_MAX - 1, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, 3, -1);
++        cycles(int'(fill_end[3] - next_cycle()) + 40);
++        command(OP_STOP);
++        wait_state(STOPPED);
++        sweep_frame(0);
++        check_status("sweep over counters at 65,534", 0);
++        for (int bank = 0; bank < 4; bank++) begin
++            if (received_sum(8 * bank, FILL_LEVEL) != COUNT_MAX - 1) begin
++                fail($sformatf("stop: bin %0d level %0d sums to %0d before the sweep over 65,534", 8 * bank, FILL_LEVEL,
++                               received_sum(8 * bank, FILL_LEVEL)));
++            end
++        end
++
++        // a run in slice 0 after that sweep is counted in full
++        command(OP_START);
++        fill_sample[0] = 4;
++        fill_wait[0] = 0;
++        fill_count[0] = 300;
++        cycles(300);
++        command(OP_STOP);
++        wait_state(STOPPED);
++        sweep_frame(0);
++        sum = received_sum(0, FILL_LEVEL);
++        $display("stop: a run after a sweep over counters at 65,534 counts %0d of 300", int'(sum) - (COUNT_MAX - 1));
++        check_status("sweep after a run behind a sweep over 65,534", 0);
++        if (sum != COUNT_MAX - 1 + 300) begin
++            fail("stop: a sweep over a counter at 65,534 set the stop");
++        end
++
++        // Slice 3's UI in the cycle of the stop command is the run's last
++        // update and takes its counters to 65,535. A clear 40 cycles after the
++        // drain releases the stop, and the next run counts every UI.
++        command(OP_START);
++        t = next_cycle() + 10;
++        schedule(t, 3, ui_record(4 * 32, 128));
++        schedule_command(t, OP_STOP, 0, 0, 0);
++        cycles(int'(t - next_cycle()) + 2);
++        wait_state(STOPPED);
++        $display("stop: the run's last UI in port cycle %0d written at the end of %0d, saturating at %0d",
++                 t, t + WRITE_DELAY[3], model.first_saturation);
++        if (!model.saturated || model.first_saturation != t + WRITE_DELAY[3] || model.gated != 0) begin
++            fail("stop: the run's last update did not saturate alone");
++        end
++        cycles(40);
++        sweep_frame(0);
++        check_status("sweep after a saturating last update", 1);
++        if (received_sum(0, FILL_LEVEL) != COUNT_MAX + 300) begin
++            fail($sformatf("stop: bin 0 level %0d sums to %0d after the last update", FILL_LEVEL, received_sum(0, FILL_LEVEL)));
++        end
++        cycles(40);
++        command(OP_CLEAR);
++        wait_cleared();
++        check_released("a clear behind a saturating last update");
++    endtask
++
++    // A sweep with clear accepted while the stop holds loads its header, with
++    // the status bit set, and a link reset flushes it unsent. The end of that
++    // sweep releases the stop, so the next header shows only the abort.
++    task automatic stop_flush_case();
++        int unsigned frames;
++        int unsigned aborts;
++        int waited = 0;
++        logic [63:0] header;
++        fill_start('{0, 0, 0, 0, 0, 0, SATURATING, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, 6, 1);
++        cycles(int'(fill_end[6] - next_cycle()) + 40);
++        command(OP_STOP);
++        wait_state(STOPPED);
++        if (!model.saturated) begin
++            fail("stop: flush, the fill did not saturate");
++        end
++
++        // the link stalls, so the header stays offered until the link reset
++        frames = receiver.frames_done;
++        aborts = model.aborts_decided;
++        ready_mode = READY_STALL;
++        command(OP_SWEEP_CLEAR);
++        while (!pending) begin
++            cycles(1);
++            waited++;
++            if (waited > 2000) begin
++                fail("stop: flush, the header of the sweep with clear was never offered");
++                finish();
++            end
++        end
++        cycles(100);
++        header = model.oldest().beats[0];
++        $display("stop: flush, header %h offered and held, expected %h, status bit %0d", pending_data, header, pending_data[58]);
++        if (pending_data !== header || pending_data[58] !== 1'b1 || receiver.index != 0) begin
++            fail("stop: flush, the offered header is not the sweep's with the status bit set");
++        end
++        reset_pulse(0, 1, 25.0);
++        probe_abort();
++        ready_mode = READY_ALWAYS;
++        wait_state(STOPPED, 5000);
++        $display("stop: flush, %0d frames taken and %0d sweeps aborted since the sweep with clear",
++                 receiver.frames_done - frames, model.aborts_decided - aborts);
++        if (receiver.frames_done != frames || model.aborts_decided != aborts + 1) begin
++            fail("stop: flush, the sweep with clear was not aborted unsent");
++        end
++
++        // the next frame carries the abort flag and no saturation, and counting goes on
++        check_released("a sweep with clear flushed by a link reset");
++        check_status("sweep after the flushed sweep with clear", 0);
++        if (receiver.last_header[56] !== 1'b1) begin
++            fail("stop: flush, no abort flag in the next header");
++        end
 +    endtask
 +
      // expected beats of a small directed case, to check the model by hand
      task automatic print_directed_case();
          eye_model directed = new();
-@@ -1322,9 +1750,19 @@
+@@ -1322,9 +1871,19 @@
          int watchdog_us;
          void'($value$plusargs("test=%s", test_name));
          void'($value$plusargs("seed=%d", seed));
@@ -501,12 +622,12 @@
          case (test_name)
              "saturate": watchdog_us = 420;
 +            "stop_slices": watchdog_us = 420;
-+            "stop_drain": watchdog_us = 350;
-+            "stop_release": watchdog_us = 420;
++            "stop_drain": watchdog_us = 420;
++            "stop_release": watchdog_us = 520;
              "workload": watchdog_us = 40;
              "reset_link": watchdog_us = 250;
              default: watchdog_us = 60;
-@@ -1336,7 +1774,7 @@
+@@ -1336,7 +1895,7 @@
                  finish();
              end
          join_none
@@ -515,7 +636,7 @@
          case (test_name)
              "workload": test_workload();
              "hazard": test_hazard();
-@@ -1346,6 +1784,9 @@
+@@ -1346,6 +1905,9 @@
              "reset_core": test_reset_core();
              "reset_link": test_reset_link();
              "reset_min": test_reset_min();
