@@ -134,6 +134,9 @@ include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targ
 # revision stop, patched from the base sources
 include eco/stop.mk
 
+# the hand-off views of each revision
+include flow/handoff.mk
+
 # every level from the flow to GDS, then sign-off of the slice and the top in turn, since the top's run reads the slice's verdict,
 # with the own checks beside them, each run to its end so that every miss is seen
 OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets port-trace

@@ -15,18 +15,25 @@ if {$stage >= 4} {
 }
 read_sdc $::env(FLOW_SDC)
 
+# the hand-off names its own extracted parasitics and its own folder
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
-if {[file exists $spef]} {
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+set views $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_OUTPUT)]} {
+  set views $::env(VIEW_OUTPUT)
 }
 
 # the model holds the clock's latency inside the slice, none from outside
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
 puts "VIEWS WRITTEN: $corner from $::env(VIEW_SOURCE)"

@@ -42,7 +42,10 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views are written without a driving cell, because write_timing_model would count it into every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # west and east edges, samples and UI records in, pass-through samples out
