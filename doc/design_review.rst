@@ -83,9 +83,10 @@ of revision ``stop`` run with ``+revision=stop``.
      - minor
      - None. The requirements give only the maximum, so zero is the safe
        reading, and the cost is about 500 to 1,000 delay cells.
-     - the top's hold repair after the tree, 3,955 buffers for 2,375
-       endpoints (record First full pass, top), and its sign-off run, which
-       still misses hold by 11 ps at ``rec_in_data[81]``
+     - the top's hold repair after the tree, 5,595 buffers for 2,960
+       endpoints, with 15 ps more margin on 521 west inputs, and its sign-off
+       run, which meets hold at every corner with +3.1 ps at FF (record
+       Closure of the base revision)
    * - 10
      - The top's units came to about 17,200 cells before adders, FIFO and
        repeaters, mostly eight 640-bit sample copies in the cutters.
@@ -93,7 +94,8 @@ of revision ``stop`` run with ``+revision=stop``.
      - Each cutter registers only what its windows can reach, and the top's
        count is corrected from the first synthesis.
      - the first synthesis, counted by unit (record First placement of both
-       levels), and 47,452 cells after global routing
+       levels), and 44,057 placed cells in the routed top (record Closure of
+       the base revision)
    * - 11
      - A core reset while the link is stalled in mid-frame withdraws the
        offered beat and never sends ``lnk_last``, so the receiver joins the

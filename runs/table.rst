@@ -139,3 +139,23 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - 3 grid rules
      - 5,959 um2 of cells
      - First full pass
+   * - slice, rebuilt grid
+     - f8837b9
+     - GDS, sign-off
+     - +102.2 ps
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0
+     - 3,766 um2 of cells
+     - Closure of the base revision
+   * - top, new grid and hold margins
+     - f8837b9
+     - GDS, sign-off
+     - +6.0 ps
+     - 0
+     - +3.1 ps at FF
+     - 0
+     - 0 after 6 passes
+     - 6,078 um2 of cells
+     - Closure of the base revision
