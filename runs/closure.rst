@@ -59,9 +59,12 @@ The hold stage on the routed database judged the top with the flow's own
 extraction and found -48.9 ps at ``samples/word[197]``. Sign-off, on the same
 layout, finds +3.1 ps at FF. The flow's extraction left the port net of
 ``smp_in_data[197]`` without its wire, 0.38 fF of pin load for a buffer 126 um
-from the pin, where global routing had given 25.8 fF. The stage would have
+from the pin, where global routing had given 25.8 fF. The final stage's SPEF, extracted from the same layout, holds 25.0 fF on
+that net, as sign-off's does, so the loss is in the stage's own session, which
+extracts and times in one run with both corners loaded. That session also
+reads no slew violation where sign-off finds 170 (below). The stage would have
 repaired those paths and routed the whole top again for nothing, so the top's
-trigger is -60 ps. The stage also could not have routed, since the router
+trigger is -60 ps until the stage reads a written SPEF instead. The stage also could not have routed, since the router
 rejects the layer flags it passed (DRT-0509). It now takes the flow's layer
 settings and locks unchanged cells while new buffers are legalized (commit
 fd61b71). On a copy of the slice, forced to repair, that stage's route with

@@ -13,16 +13,16 @@ eye_slice,synth_cells,25769
 eye_slice,timed_endpoints,15386
 eye_slice,wire_length_um,136876
 skomer_eye,bench_ui_per_kcycle,8000
-skomer_eye,cell_area_um2,5958.9
+skomer_eye,cell_area_um2,6078.31
 skomer_eye,core_area_um2,126050
 skomer_eye,die_area_um2,127000
 skomer_eye,excepted_endpoints,328
 skomer_eye,exceptions,12
-skomer_eye,hold_slack_ns,-0.011217
+skomer_eye,hold_slack_ns,0.003071
 skomer_eye,max_delays_ns,12.941
 skomer_eye,period_ns,0.941
-skomer_eye,power_mw,715.84
-skomer_eye,setup_slack_ns,0.004959
-skomer_eye,synth_cells,38106
+skomer_eye,power_mw,719.562
+skomer_eye,setup_slack_ns,0.005987
+skomer_eye,synth_cells,38238
 skomer_eye,timed_endpoints,30930
-skomer_eye,wire_length_um,500509
+skomer_eye,wire_length_um,508994
