@@ -131,8 +131,8 @@ clean-top:
 # the project's own checks
 include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk checks/port_trace.mk
 
-# revision stop, patched from the base sources
-include eco/stop.mk
+# revision stop, patched from the base sources, and its layouts changed from the base revision's
+include eco/stop.mk flow/eco_stop.mk
 
 # the hand-off views of each revision
 include flow/handoff.mk

@@ -12,6 +12,20 @@ eye_slice,setup_slack_ns,0.102168
 eye_slice,synth_cells,25769
 eye_slice,timed_endpoints,15386
 eye_slice,wire_length_um,136876
+eye_slice_stop,bench_ui_per_kcycle,8000
+eye_slice_stop,cell_area_um2,3771.8
+eye_slice_stop,core_area_um2,10985.9
+eye_slice_stop,die_area_um2,11275
+eye_slice_stop,eco_cells,41
+eye_slice_stop,excepted_endpoints,0
+eye_slice_stop,exceptions,4
+eye_slice_stop,hold_slack_ns,0.009615
+eye_slice_stop,period_ns,0.941
+eye_slice_stop,power_mw,86.6383
+eye_slice_stop,setup_slack_ns,0.101304
+eye_slice_stop,synth_cells,25783
+eye_slice_stop,timed_endpoints,15412
+eye_slice_stop,wire_length_um,138069
 skomer_eye,bench_ui_per_kcycle,8000
 skomer_eye,cell_area_um2,6078.31
 skomer_eye,core_area_um2,126050

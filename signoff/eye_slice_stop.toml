@@ -14,8 +14,8 @@ model = ["build/stop/rtl/lib/fakeregfile_128x64.sv"]
 [frozen]
 start = "build/flow/eye_slice/results/asap7/eye_slice/base/6_final.odb"
 keep = ["outline", "clock_tree"]
-except = ["*upd_saturated*", "*stop_write*"]
-reason = "the two new flops of the stop hang on existing leaf nets of the clock tree, which adds them as sinks"
+except = ["*upd_saturated*", "*stop_write*", "*result_saturated*"]
+reason = "the stop's new flops hang on existing leaf nets of the clock tree, which adds them as sinks: the output and input registers, and the four banks' flags, which the base layout lost as unread logic"
 
 # the change's own bound, at most 200 cells added or moved in the slice
 [[goal]]
