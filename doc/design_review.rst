@@ -161,7 +161,8 @@ of revision ``stop`` run with ``+revision=stop``.
        413 um.
      - serious
      - Both legs are timed on the placed ECO database before routing.
-     - physical ECO timing run
+     - both legs timed on the placed ECO database of the top, every slice
+       with over 200 ps of setup (record Saturation stop ECO)
    * - 19
      - A clear in the first stopped cycle and the flag of the drain's last
        write arrive on one edge, and nothing says which wins.
@@ -203,7 +204,8 @@ of revision ``stop`` run with ``+revision=stop``.
        item, 23 cells added and 46 with the moves. The base netlist keeps the
        column, so the ECO only changes the packer's header load, and the
        column is checked in the base database before the ECO starts.
-     - physical ECO cell count
+     - the slice's change, 41 cells added and none moved, and the top's, 12
+       cells added at placement (record Saturation stop ECO)
    * - 23
      - A clear was said to release the stop throughout the clearing, but the
        release is registered. ``stop_hold`` is still 1 in the first cycle in

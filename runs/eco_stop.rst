@@ -121,5 +121,5 @@ At the end of this session the top's route was still running, so the top of
 revision ``stop`` has no database and no sign-off run yet. The slice of
 revision ``stop`` gives SIGNOFF PASS on all 29 checks, with 41 cells added and
 none moved, the outline and the clock tree unchanged apart from the listed new
-sinks, setup +101.3 ps at SS and hold +9.6 ps at FF. Its layout was made with
-the scripts at four threads and signed off at commit 8ed01dd's flow.
+sinks, setup +101.3 ps at SS and hold +9.6 ps at FF. Its layout was made by
+these scripts on four threads.
