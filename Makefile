@@ -44,13 +44,13 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-# hold misses that only the extracted layout shows, repaired on the routed database, which the final stage then reads
+# slew and hold misses that only the extracted layout shows, repaired on the routed database, which the final stage then reads
 # the stamp is written after the database, so a repaired database does not start the stage again
 slice-eco: slice-route
-	$(MAKE) $(SLICE_RESULTS)/eco_hold.done
+	$(MAKE) $(SLICE_RESULTS)/eco_repair.done
 
-$(SLICE_RESULTS)/eco_hold.done: $(SLICE_RESULTS)/5_route.odb
-	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(SLICE_LOGS))
+$(SLICE_RESULTS)/eco_repair.done: $(SLICE_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl
+	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_repair.tcl,eco_repair,,ECO DONE,$(SLICE_LOGS))
 	touch $@
 
 slice-final: slice-eco
@@ -98,10 +98,10 @@ top-route: top-grt
 	$(TOP_FLOW) route
 
 top-eco: top-route
-	$(MAKE) $(TOP_RESULTS)/eco_hold.done
+	$(MAKE) $(TOP_RESULTS)/eco_repair.done
 
-$(TOP_RESULTS)/eco_hold.done: $(TOP_RESULTS)/5_route.odb
-	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_hold.tcl,eco_hold,,ECO DONE,$(TOP_LOGS))
+$(TOP_RESULTS)/eco_repair.done: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl
+	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_repair.tcl,eco_repair,,ECO DONE,$(TOP_LOGS))
 	touch $@
 
 top-final: top-eco

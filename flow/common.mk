@@ -53,8 +53,10 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 
-# hold repair on the routed database, when extraction leaves less hold than the trigger
-export ECO_HOLD_TRIGGER = 3
+# slew and hold repair on the routed database, when its extraction shows a slew miss or a hold miss
+# the margin is in percent of the slew limit
+export ECO_SLEW_MARGIN = 20
+export ECO_HOLD_TRIGGER = 0
 export ECO_HOLD_MARGIN = 8
 export MIN_CLK_ROUTING_LAYER = M4
 

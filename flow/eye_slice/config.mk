@@ -44,10 +44,6 @@ export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO
 # flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the slice keeps twice the top's margin
 export HOLD_SLACK_MARGIN = 20
 
-# the flow's extraction reads hold at the slice's inputs 15 ps below sign-off's (-5.4 ps against +9.7 ps at FF on the
-# same routed slice), so the routed-database repair starts only below -8 ps
-export ECO_HOLD_TRIGGER = -8
-
 # routing
 export MAX_ROUTING_LAYER = M6
 

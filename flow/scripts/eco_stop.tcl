@@ -482,24 +482,10 @@ proc eco_count {level} {
   }
 }
 
-# the touched nets lose their wires and are routed again, around the rest, or with every signal net all of them
-proc eco_route {{every 0}} {
-  set nets $::eco_nets
-  if {$every} {
-    set nets {}
-    foreach net [$::block getNets] {
-      if {![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_stop_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)
+# the touched nets lose their wires and are routed again around the rest
+source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
+proc eco_route {} {
+  eco_route_nets $::eco_nets $::env(REPORTS_DIR)/eco_stop_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

@@ -2,7 +2,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
+
+# extracted parasitics reach the timer's corners only through a written SPEF
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_stop.spef
+read_spef $::env(OBJECTS_DIR)/eco_stop.spef
 
 # a path end lives only until the next search, so each slack is read at once
 proc slack_through {pin side} {

@@ -105,8 +105,6 @@ eco_hold
 eco_place
 eco_count top
 
-# with only the touched nets unrouted, the router stopped 18 minutes in on an untouched scan enable pin
-# (DRT-1231, samples/cut_next[298]$_DFF_P_/SE has no access point), so every signal net is routed again from its guides
-eco_route 1
+eco_route
 eco_write
 puts "ECO STOP DONE"

@@ -55,13 +55,13 @@ export SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_CLOCK_TOLERANCE = 8
 export SLICE_CLOCK_BUFFERS_MAX = 6
 
-# hold on the routed database
-# the flow's extraction of the routed top leaves the west input nets without their wires (0.38 fF on smp_in_data[197],
-# where global routing gives 25.8 fF for its 126 um), so it reads those inputs' hold 50 ps low; the stage acts only past that
-export ECO_HOLD_TRIGGER = -60
-
 # routing
 export MAX_ROUTING_LAYER = M7
+
+# slew and hold on the routed database
+# in the flow's session with both corners, paths into the slices' views read hold up to 10 ps below sign-off's
+# (slice0/ctl_swp_addr[7] at -7.3 ps, where sign-off's worst hold is +3.1 ps), so hold repair acts only past that
+export ECO_HOLD_TRIGGER = -20
 
 # floorplan check
 export EXPECTED_TOP_LAYER = M7

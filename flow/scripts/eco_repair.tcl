@@ -1,0 +1,115 @@
+# slew and hold repair on the routed layout, timed on its own extracted parasitics
+# the flow repairs both on global-route estimates, which read the long select nets of the window cutters at about half
+# the slew that extraction gives
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# extracted parasitics reach the timer's corners only through a written SPEF
+# it is read over a placement estimate, so that the nets that the repair changes are estimated again
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  estimate_parasitics -placement
+  read_spef $spef
+}
+
+proc use_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+}
+
+# hold of paths between registers and blocks
+# with both corners in one session, a port's budget takes the slow corner's tree latency at the fast corner as well,
+# so paths from and to ports read up to 11 ps low here and are judged by sign-off alone
+proc worst_hold {} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    if {![[get_property $path startpoint] is_top_level_port] && ![[get_property $path endpoint] is_top_level_port]} {
+      return [get_property $path slack]
+    }
+  }
+  return 1e30
+}
+
+proc report_state {when} {
+  set worst 1e30
+  foreach mode {func shift} {
+    use_mode $mode
+    set hold [worst_hold]
+    puts "eco: $mode mode $when, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f $hold] ps,\
+      [sta::max_slew_violation_count] slew misses"
+    set worst [expr {min($worst, $hold)}]
+  }
+  return $worst
+}
+
+extract 5_route_before
+set hold [report_state "before repair"]
+use_mode func
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses == 0 && $hold >= $::env(ECO_HOLD_TRIGGER)} {
+  puts "ECO DONE: nothing to repair"
+  exit
+}
+
+# cells before repair, to count and route what the repair changed
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# the new nets are estimated, and estimates of long wires read low, so the repair aims below the limit
+if {$slew_misses > 0} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+set hold [report_state "after slew repair"]
+if {$hold < $::env(ECO_HOLD_TRIGGER)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# unchanged cells are locked while the new buffers are legalized, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+      && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, resized or moved cells lose their wires
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
+eco_route_nets [dict values $touched] $::env(REPORTS_DIR)/eco_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract 5_route_after
+report_state "after repair"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO DONE: $changed cells changed"
