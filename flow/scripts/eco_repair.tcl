@@ -86,25 +86,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets of new, resized or moved cells lose their wires
 set changed 0
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+puts "eco: $changed cells new, resized or moved"
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
-eco_route_nets [dict values $touched] $::env(REPORTS_DIR)/eco_route_drc.rpt
+eco_route_nets $::env(REPORTS_DIR)/eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -482,10 +482,9 @@ proc eco_count {level} {
   }
 }
 
-# the touched nets lose their wires and are routed again around the rest
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
 proc eco_route {} {
-  eco_route_nets $::eco_nets $::env(REPORTS_DIR)/eco_stop_drc.rpt
+  eco_route_nets $::env(REPORTS_DIR)/eco_stop_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

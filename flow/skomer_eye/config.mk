@@ -56,7 +56,11 @@ export SLICE_CLOCK_TOLERANCE = 8
 export SLICE_CLOCK_BUFFERS_MAX = 6
 
 # routing
+# after global routing the nets are repaired to 60% of the slew limit, the tightest aim that kept setup (+7.2 ps at SS,
+# from +6.1 ps). At 50% the repair added 1,525 buffers and lost 13 ps.
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_route.tcl
+export GRT_SLEW_MARGIN = 40
 
 # slew and hold on the routed database
 # in the flow's session with both corners, paths into the slices' views read hold up to 10 ps below sign-off's
