@@ -128,7 +128,8 @@ clean-slice:
 clean-top:
 	rm -rf build/flow/skomer_eye
 
-# the project's own checks
+# the project's own checks, with each revision's results in a folder of its own
+CHECKS_BUILD = build/checks$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
 include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk checks/port_trace.mk
 
 # revision stop, patched from the base sources, and its layouts changed from the base revision's
@@ -139,24 +140,45 @@ include flow/handoff.mk
 
 # every level from the flow to GDS, then sign-off of the slice and the top in turn, since the top's run reads the slice's verdict,
 # with the own checks beside them, each run to its end so that every miss is seen
+# revision stop's layouts are changed from the base revision's, so the base comes first, and a miss in its sign-off still lets stop run
 OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets port-trace
+OWN_CHECKS_STOP = $(filter-out port-trace,$(OWN_CHECKS)) stop-port-trace
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
-signoff:
-	$(MAKE) slice-views
-	$(MAKE) top-final
+
+# sign-off of one revision: its name, the suffix of its configurations and logs, its own checks
+# the runs start from lines without $(MAKE) in the rule's text, so that make -n shows them and starts none
+define signoff_revision
 	mkdir -p $(SIGNOFF_OUT)
-	{ signoff run signoff/eye_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/eye_slice > $(SIGNOFF_OUT)/eye_slice.log 2>&1; \
-	  signoff run signoff/skomer_eye.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/skomer_eye > $(SIGNOFF_OUT)/skomer_eye.log 2>&1; } & \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NUM_CORES=$(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$check.log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
-	done > $(SIGNOFF_OUT)/own_checks.log; \
+	{ signoff run signoff/eye_slice$(2).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/eye_slice$(2) > $(SIGNOFF_OUT)/eye_slice$(2).log 2>&1; \
+	  signoff run signoff/skomer_eye$(2).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/skomer_eye$(2) > $(SIGNOFF_OUT)/skomer_eye$(2).log 2>&1; } & \
+	for check in $(3); do \
+	  $(MAKE) --no-print-directory $$check VARIANT=$(1) NUM_CORES=$(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$check$(2).log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
+	done > $(SIGNOFF_OUT)/own_checks$(2).log; \
 	wait
-	cat $(SIGNOFF_OUT)/own_checks.log
-	tail -n 1 $(SIGNOFF_OUT)/eye_slice.log $(SIGNOFF_OUT)/skomer_eye.log
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eye_slice.log
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/skomer_eye.log
-	! grep -q FAIL $(SIGNOFF_OUT)/own_checks.log
+	cat $(SIGNOFF_OUT)/own_checks$(2).log
+	tail -n 1 $(SIGNOFF_OUT)/eye_slice$(2).log $(SIGNOFF_OUT)/skomer_eye$(2).log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/eye_slice$(2).log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/skomer_eye$(2).log
+	! grep -q FAIL $(SIGNOFF_OUT)/own_checks$(2).log
+endef
+
+.PHONY: signoff-base signoff-stop
+
+# the base revision's layouts are made first, since a failed flow leaves nothing for the change to start from
+signoff:
+	$(MAKE) slice-views VARIANT=base
+	$(MAKE) top-final VARIANT=base
+	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-stop; stop=$$?; [ $$base -eq 0 ] && [ $$stop -eq 0 ]
+
+signoff-base:
+	$(MAKE) slice-views VARIANT=base
+	$(MAKE) top-final VARIANT=base
+	$(call signoff_revision,base,,$(OWN_CHECKS))
+
+signoff-stop:
+	$(MAKE) slice-stop-views top-stop
+	$(call signoff_revision,stop,_stop,$(OWN_CHECKS_STOP))
 
 # layout pictures for runs/, from the placed databases or, with PICTURE_STAGE=6_final, the routed ones
 PICTURES = runs/pictures

@@ -1,5 +1,5 @@
 # flat timing of the top with every slice read as its netlist, one corner and mode a session
-FLAT_BUILD ?= build/checks/flat_timing
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat_timing
 FLAT_OUT ?= $(FLAT_BUILD)
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v

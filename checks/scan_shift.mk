@@ -1,4 +1,4 @@
-SCAN_SHIFT_BUILD = build/checks/scan_shift
+SCAN_SHIFT_BUILD = $(CHECKS_BUILD)/scan_shift
 SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 SCAN_SHIFT = python3 checks/scan_shift/scan_shift.py --macro rtl/lib/fakeregfile_128x64.sv --jobs $(NUM_CORES)

@@ -1,5 +1,5 @@
 # the requirements' targets that sign-off does not measure, from the final databases, netlists and the flat runs
-TARGETS_BUILD ?= build/checks/targets
+TARGETS_BUILD ?= $(CHECKS_BUILD)/targets
 TARGETS_OUT ?= $(TARGETS_BUILD)
 TARGETS_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
 TARGETS_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
@@ -7,7 +7,7 @@ TARGETS_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 TARGETS_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 TARGETS_PARASITICS ?= spef
 TARGETS_SLICE_SDC ?= flow/eye_slice/constraints.sdc
-TARGETS_LATENCY_LOG ?= build/checks/reset_x/top.log
+TARGETS_LATENCY_LOG ?= $(RESET_X_BUILD)/top.log
 TARGETS_FLAT ?= $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).figures)
 TARGETS_FLAT_INPUTS ?= $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 

@@ -1,7 +1,8 @@
 `timescale 1ps / 100fs
 
 module control_monitor #(
-  parameter string NAME = "output"
+  parameter string NAME = "output",
+  parameter bit STAYS_LOW = 1'b0
 ) (
   input logic clk,
   input logic active,
@@ -10,6 +11,7 @@ module control_monitor #(
 
   int samples = 0;
   int unknown_samples = 0;
+  int high_samples = 0;
   int unknown_events = 0;
   int rises = 0;
   int falls = 0;
@@ -25,6 +27,9 @@ module control_monitor #(
         if (first_unknown < 0) begin
           first_unknown = $realtime;
         end
+      end
+      else if (value) begin
+        high_samples++;
       end
     end
   end
@@ -48,10 +53,10 @@ module control_monitor #(
     previous = value;
   end
 
-  // an output that never rises was not exercised, so it cannot pass
+  // an output that never rises was not exercised, so it cannot pass, unless the run must leave it low
   task automatic report(output bit pass);
     string verdict;
-    pass = samples > 0 && unknown_samples == 0 && unknown_events == 0 && rises > 0;
+    pass = samples > 0 && unknown_samples == 0 && unknown_events == 0 && (STAYS_LOW ? high_samples == 0 : rises > 0);
     if (pass) begin
       verdict = "PASS";
     end
@@ -60,6 +65,9 @@ module control_monitor #(
     end
     else if (unknown_samples > 0 || unknown_events > 0) begin
       verdict = $sformatf("FAIL first unknown at %0.3f ns", first_unknown / 1000.0);
+    end
+    else if (STAYS_LOW) begin
+      verdict = $sformatf("FAIL high in %0d samples", high_samples);
     end
     else begin
       verdict = "FAIL never rose";

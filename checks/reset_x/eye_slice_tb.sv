@@ -27,6 +27,12 @@ module eye_slice_tb;
   logic [1:0]       scan_out;
   logic             checking = 1'b0;
 
+  // revision stop's ports, with the stop held low as the top's stop register holds it after reset
+`ifdef REVISION_STOP
+  logic             ctl_stop = 1'b0;
+  logic             upd_saturated;
+`endif
+
   eye_slice dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -40,6 +46,10 @@ module eye_slice_tb;
     .ctl_swp_addr(ctl_swp_addr),
     .ctl_swp_clear(ctl_swp_clear),
     .ctl_offset(ctl_offset),
+`ifdef REVISION_STOP
+    .ctl_stop(ctl_stop),
+    .upd_saturated(upd_saturated),
+`endif
     .swp_valid(swp_valid),
     .swp_data(swp_data),
     .test_mode(test_mode),
@@ -53,6 +63,15 @@ module eye_slice_tb;
     .active(checking),
     .value(swp_valid)
   );
+
+  // no counter comes near saturation here, so the flag must be known and stay low
+`ifdef REVISION_STOP
+  control_monitor #(.NAME("upd_saturated"), .STAYS_LOW(1'b1)) upd_saturated_monitor (
+    .clk(clk),
+    .active(checking),
+    .value(upd_saturated)
+  );
+`endif
 
   always #(CLK_HALF) clk = !clk;
 
@@ -70,6 +89,9 @@ module eye_slice_tb;
   // stimulus, driven mid-cycle
   initial begin
     bit pass;
+`ifdef REVISION_STOP
+    bit flag_pass;
+`endif
 
     wait (rst_n);
 
@@ -103,6 +125,10 @@ module eye_slice_tb;
 
     checking = 1'b0;
     swp_valid_monitor.report(pass);
+`ifdef REVISION_STOP
+    upd_saturated_monitor.report(flag_pass);
+    pass = pass && flag_pass;
+`endif
     if (pass) begin
       $display("SIMULATION X CHECK PASS");
       $finish(0);
