@@ -177,7 +177,7 @@ signoff-base:
 	$(call signoff_revision,base,,$(OWN_CHECKS))
 
 signoff-stop:
-	$(MAKE) slice-stop-views top-stop
+	$(MAKE) slice-stop slice-stop-views top-stop
 	$(call signoff_revision,stop,_stop,$(OWN_CHECKS_STOP))
 
 # layout pictures for runs/, from the placed databases or, with PICTURE_STAGE=6_final, the routed ones
