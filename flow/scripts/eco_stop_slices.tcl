@@ -5,7 +5,8 @@ read_db $::env(ECO_BASE_RESULTS)/6_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set old_library [$db findLib eye_slice]
-set stop_lef $::env(RESULTS_DIR)/eye_slice_stop.lef
+# the copy stays out of the results, since the GDS merge reads every LEF in the DEF's folder and would find two slices
+set stop_lef $::env(OBJECTS_DIR)/eye_slice_stop.lef
 file copy -force $::env(ECO_SLICE_LEF) $stop_lef
 read_lef -library $stop_lef
 set slice_master [[$db findLib eye_slice_stop] findMaster eye_slice]
