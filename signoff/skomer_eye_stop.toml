@@ -20,8 +20,8 @@ model = ["build/stop/rtl/lib/fakeregfile_128x64.sv"]
 [frozen]
 start = "build/flow/skomer_eye/results/asap7/skomer_eye/base/6_final.odb"
 keep = ["outline", "clock_tree", "ports", "pins", "pin_order"]
-except = ["*stop_hold*", "*beat_data*58*", "*slot*stored*58*"]
-reason = "the stop register and the header's status bit, which the base netlist holds at zero in the packer and in each readout buffer entry, hang on existing leaf nets of the clock tree, which adds them as sinks"
+except = ["*stop_hold*", "*beat_data*58*"]
+reason = "the stop register and the packer's header bit 58, which the base netlist holds at zero, hang on existing leaf nets of the clock tree, which adds them as sinks"
 
 # the change's own bound, at most 60 cells added or moved at the top
 [[goal]]
