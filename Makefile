@@ -166,10 +166,15 @@ endef
 .PHONY: signoff-base signoff-stop
 
 # the base revision's layouts are made first, since a failed flow leaves nothing for the change to start from
+# revision stop's layouts are made while the base revision is signed off, which keeps the whole run within a working day
 signoff:
 	$(MAKE) slice-views VARIANT=base
 	$(MAKE) top-final VARIANT=base
-	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-stop; stop=$$?; [ $$base -eq 0 ] && [ $$stop -eq 0 ]
+	$(MAKE) signoff-base & base_run=$$!; \
+	$(MAKE) slice-stop slice-stop-views top-stop; \
+	wait $$base_run; base=$$?; \
+	$(MAKE) signoff-stop; stop=$$?; \
+	[ $$base -eq 0 ] && [ $$stop -eq 0 ]
 
 signoff-base:
 	$(MAKE) slice-views VARIANT=base
