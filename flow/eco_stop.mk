@@ -24,7 +24,7 @@ TOP_STOP_FILES = $(subst $(CURDIR)/rtl/,$(CURDIR)/$(STOP_SOURCES)/rtl/,$(filter-
 $(SLICE_STOP)/1_2_yosys.v: | stop-sources
 	$(SLICE_STOP_FLOW) $@ VERILOG_FILES="$(SLICE_STOP_FILES)"
 
-$(TOP_STOP)/1_2_yosys.v: $(SLICE_STOP)/views.done | stop-sources
+$(TOP_STOP)/1_2_yosys.v: $(SLICE_STOP)/views_from_6_final | stop-sources
 	$(TOP_STOP_FLOW) $@ VERILOG_FILES="$(TOP_STOP_FILES)"
 
 slice-stop-synth: $(SLICE_STOP)/1_2_yosys.v
@@ -57,9 +57,9 @@ $(SLICE_STOP)/6_final.gds: $(SLICE_STOP)/6_1_fill.odb
 slice-stop: $(SLICE_STOP)/6_final.gds slice-stop-synth
 
 # the views, one corner a session, by the base revision's rules
-slice-stop-views: $(SLICE_STOP)/views.done
+slice-stop-views: $(SLICE_STOP)/views_from_6_final
 
-$(SLICE_STOP)/views.done: $(SLICE_STOP)/6_final.gds
+$(SLICE_STOP)/views_from_6_final: $(SLICE_STOP)/6_final.gds
 	$(MAKE) slice-abstract VARIANT=stop VIEW_SOURCE=6_final
 	touch $@
 
@@ -72,7 +72,7 @@ $(TOP_STOP)/eco_cones.tcl: $(TOP_STOP)/1_2_yosys.v flow/scripts/eco_cone.py
 
 TOP_ECO_VARIABLES = ECO_BASE_RESULTS=$(CURDIR)/$(TOP_BASE) ECO_CONES=$(CURDIR)/$(TOP_STOP)/eco_cones.tcl \
   ECO_SLICE_LEF=$(CURDIR)/$(SLICE_STOP)/eye_slice.lef ECO_CELL_LIMIT=60
-$(TOP_STOP)/6_1_fill.odb: $(TOP_BASE)/6_final.odb $(TOP_STOP)/eco_cones.tcl $(SLICE_STOP)/views.done $(ECO_SCRIPTS) flow/scripts/eco_stop_slices.tcl flow/scripts/eco_stop_top.tcl
+$(TOP_STOP)/6_1_fill.odb: $(TOP_BASE)/6_final.odb $(TOP_STOP)/eco_cones.tcl $(SLICE_STOP)/views_from_6_final $(ECO_SCRIPTS) flow/scripts/eco_stop_slices.tcl flow/scripts/eco_stop_top.tcl
 	$(call flow_script,$(TOP_STOP_FLOW),flow/scripts/eco_stop_slices.tcl,eco_stop_slices,$(TOP_ECO_VARIABLES),SLICES SWAPPED,$(TOP_STOP_LOGS))
 	$(call flow_script,$(TOP_STOP_FLOW),flow/scripts/eco_stop_top.tcl,eco_stop,$(TOP_ECO_VARIABLES),ECO STOP DONE,$(TOP_STOP_LOGS))
 	$(call flow_script,$(TOP_STOP_FLOW),flow/scripts/eco_stop_report.tcl,eco_stop_report,,ECO REPORT DONE,$(TOP_STOP_LOGS))

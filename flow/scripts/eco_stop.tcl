@@ -399,6 +399,72 @@ proc eco_place {} {
   global_connect
 }
 
+# a new gate placed by its logic can end up driving a wire across the die, which it cannot (the release gate of the
+# top's stop drove 204 um at 0.66 ns), so each new net whose loads see more than 60% of the kit's 320 ps on placement
+# estimates gets a buffer beside its driver, the margin that global routing needed on the base top
+proc eco_load_slew {loads} {
+  set worst 0
+  foreach load $loads {
+    set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+  }
+  return $worst
+}
+
+proc eco_drive {} {
+  estimate_parasitics -placement
+  set count 0
+  foreach inst $::eco_added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+          lassign [[$load getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      if {![llength $loads]} continue
+      set worst [eco_load_slew $loads]
+      set before $worst
+      set target_x [expr {$sum_x / [llength $loads]}]
+      set target_y [expr {$sum_y / [llength $loads]}]
+      lassign [$inst getLocation] x y
+
+      # the first buffer stands beside the driver, each further one halfway to the loads
+      for {set step 0} {$worst > 0.6 * 320 && $step < 4} {incr step} {
+        if {$step > 0} {
+          set x [expr {($x + $target_x) / 2}]
+          set y [expr {($y + $target_y) / 2}]
+        }
+        set pins {}
+        foreach load $loads {
+          lappend pins [get_pins [$load getName]]
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[lindex $loads 0] getNet] getName]] -load_pins $pins \
+          -buffer_name eco_drive_$count -net_name eco_drive_$count \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set buffer [[[lindex $loads 0] getNet] getFirstDriverInst]
+        lappend ::eco_added $buffer
+        dict set ::eco_near $buffer [list $x $y]
+        eco_touch [[$buffer findITerm A] getNet]
+        eco_touch [[$buffer findITerm Y] getNet]
+        incr count
+        estimate_parasitics -placement
+        set worst [eco_load_slew $loads]
+      }
+      if {$worst != $before} {
+        puts "eco: [$net getName] from [$inst getName] had [format %.1f $before] ps at its loads, [format %.1f $worst] ps buffered"
+      }
+    }
+  }
+  puts "eco: $count drive buffers"
+}
+
 # hold at the change's own endpoints, on paths from its own cells, mended by slow buffers in front of the pin
 # an endpoint that the change only rewired keeps the base revision's hold where its worst path is not new
 proc eco_min_path {iterm} {

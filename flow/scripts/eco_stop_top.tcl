@@ -80,6 +80,8 @@ foreach side {west east} group [list [lrange $ordered 0 [expr {$half - 1}]] [lra
 }
 
 eco_place
+eco_drive
+eco_place
 
 # both legs of the stop path before routing, each with half a cycle at the slice boundary
 estimate_parasitics -placement
