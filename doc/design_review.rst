@@ -84,9 +84,9 @@ of revision ``stop`` run with ``+revision=stop``.
      - None. The requirements give only the maximum, so zero is the safe
        reading, and the cost is about 500 to 1,000 delay cells.
      - the top's hold repair after the tree, 5,595 buffers for 2,960
-       endpoints, with 15 ps more margin on 521 west inputs, and its sign-off
-       run, which meets hold at every corner with +3.1 ps at FF (record
-       Closure of the base revision)
+       endpoints, with 15 ps more margin on 521 west inputs, and the sign-off
+       run of the top built from an empty build, which meets hold at every
+       corner with +2.7 ps at FF (record Top slew on long select nets)
    * - 10
      - The top's units came to about 17,200 cells before adders, FIFO and
        repeaters, mostly eight 640-bit sample copies in the cutters.
@@ -94,8 +94,8 @@ of revision ``stop`` run with ``+revision=stop``.
      - Each cutter registers only what its windows can reach, and the top's
        count is corrected from the first synthesis.
      - the first synthesis, counted by unit (record First placement of both
-       levels), and 44,057 placed cells in the routed top (record Closure of
-       the base revision)
+       levels), and 44,655 placed cells in the routed top built from an empty
+       build (record Top slew on long select nets)
    * - 11
      - A core reset while the link is stalled in mid-frame withdraws the
        offered beat and never sends ``lnk_last``, so the receiver joins the

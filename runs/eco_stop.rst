@@ -4,8 +4,8 @@ Saturation stop ECO
 Revision ``stop`` is made from the base revision's routed databases by
 ``make slice-stop``, ``make slice-stop-views`` and ``make top-stop``
 (``flow/eco_stop.mk``). Each level's script edits a copy of the base
-``6_final.odb``, legalizes the new cells among locked ones, routes the touched
-nets again and writes ``6_1_fill.odb`` of the flow variant ``stop``, from which
+``6_final.odb``, legalizes the new cells among locked ones, routes every
+signal net again from its guides and writes ``6_1_fill.odb`` of the flow variant ``stop``, from which
 the flow's final report and GDS stages run as usual. The netlists that
 sign-off compares come from the patched sources, synthesized by the same flow.
 
@@ -38,32 +38,27 @@ the chain just ahead of it, which lengthens that chain by one. The input
     eco: hold at stop_write$_SDFF_PN0_/D from ctl_stop -11.6 ps, -0.4 ps with a buffer more
     eco: slice cells added 41, spares used 11, moved 0, removed 0, nets rewired 137
 
-Detailed routing ended with no violation in 13 minutes on four threads, about
-as long as the base slice's whole route. A first run put ``ctl_stop`` straight
-into an AND gate, which sign-off's ``electrical`` check failed
-(``ports meet logic with no buffer or pad between: ctl_stop``).
+Detailed routing of the changed slice ended with no violation after seven
+passes. A first run put ``ctl_stop`` straight into an AND gate, which
+sign-off's ``electrical`` check failed (``ports meet logic with no buffer or
+pad between: ctl_stop``).
 
 ==================================  ============  ============
 Figure                              base          stop
 ==================================  ============  ============
 cells added, moved                  none          41, 0
 spares used                         none          11 of 48
-flow setup, extracted               +129.6 ps     +130.3 ps
-flow hold, extracted                -4.9 ps       -5.4 ps
-sign-off setup at SS                +102.2 ps     +101.3 ps
-sign-off hold                       +9.7 ps       +9.6 ps
-nets rerouted                       none          174
+sign-off setup at SS                +102.2 ps     +105.8 ps
+sign-off hold at FF                 +9.7 ps       +9.5 ps
 route violations                    0             0
 ==================================  ============  ============
 
-In the flow's extraction the new paths keep at least 268 ps of setup, and the
-write enables keep their base hold (3.2 ps at worst, on base paths). The scan
-links behind the new flops keep 14.2 ps of hold, up to 15 ps less than
-before. Sign-off on the ECO slice passes ``equiv`` against the patched
-sources' netlist, and ``slack``, ``clocks``, ``electrical``, ``routing``,
-``drc``, ``lvs``, ``grid``, ``placement`` and ``structure``. Its ``frozen``
-check lists the four flags as new sinks of the clock tree, since the base
-layout had no such flops.
+In the flow's extraction, read through a SPEF, the change's endpoints keep at
+least 256.9 ps of setup and 14.7 ps of hold, and the scan links behind the new
+flops at least 19.1 ps of hold. Sign-off on the changed slice passes ``equiv``
+against the patched sources' netlist, and every other check it runs. Its
+``frozen`` check lists the four flags as new sinks of the clock tree, since
+the base layout had no such flops.
 
 Top
 ---
@@ -94,14 +89,14 @@ timing view holds for ``stop_write``.
 =======  ==============  ================  =================
 Slice    upward setup    downward setup    hold at ctl_stop
 =======  ==============  ================  =================
-slice0   +363.9 ps       +214.7 ps         +246.4 ps
-slice1   +417.1 ps       +222.1 ps         +254.2 ps
-slice2   +440.3 ps       +264.6 ps         +225.4 ps
-slice3   +492.7 ps       +301.6 ps         +193.7 ps
-slice4   +493.1 ps       +336.2 ps         +155.1 ps
-slice5   +471.7 ps       +309.7 ps         +179.8 ps
-slice6   +550.1 ps       +288.2 ps         +200.0 ps
-slice7   +466.7 ps       +297.3 ps         +195.3 ps
+slice0   +334.1 ps       +214.8 ps         +249.6 ps
+slice1   +389.1 ps       +222.3 ps         +257.3 ps
+slice2   +412.6 ps       +264.9 ps         +228.4 ps
+slice3   +465.1 ps       +303.0 ps         +195.8 ps
+slice4   +465.4 ps       +336.5 ps         +157.9 ps
+slice5   +444.1 ps       +311.1 ps         +181.8 ps
+slice6   +523.4 ps       +289.4 ps         +202.3 ps
+slice7   +441.4 ps       +298.3 ps         +197.6 ps
 =======  ==============  ================  =================
 
 Before the repeaters the downward leg kept +55.1 ps at ``slice0``, with one
@@ -114,12 +109,48 @@ a pin that the change had not touched:
 
     [ERROR DRT-1231] Pin samples/cut_next\[298\]$_DFF_P_/SE does not have access point
 
-Every signal net of the top therefore loses its wires and is routed again from
-its guides, as the base revision's hold repair on the routed database does.
+A later trial on the base top, with only the slew repair's nets unrouted, ran
+away to 1.83 million markers and crashed (record Top slew on long select
+nets). Every signal net of the top therefore loses its wires and is routed
+again from its guides. On the base revision's final top that route ended clean
+after 47 passes. The GDS merge first found two slices, since it reads every
+LEF in the DEF's folder, and the script's copy of the new abstract now stays
+outside it.
 
-At the end of this session the top's route was still running, so the top of
-revision ``stop`` has no database and no sign-off run yet. The slice of
-revision ``stop`` gives SIGNOFF PASS on all 29 checks, with 41 cells added and
-none moved, the outline and the clock tree unchanged apart from the listed new
-sinks, setup +101.3 ps at SS and hold +9.6 ps at FF. Its layout was made by
-these scripts on four threads.
+On the routed top, read through a SPEF, the stop path keeps at least 176.1 ps
+of setup at ``slice0/ctl_stop`` and 15.2 ps of hold on the scan link into the
+stop register.
+
+Sign-off of the changed top passes ``frozen`` (outline, clock trees, pins and
+their order, with the two listed new sinks), ``equiv`` against the patched
+sources' netlist, ``rtl``, ``slack`` and ``goals`` (13 cells added by its count, against 60, where the
+script counts 12 new gates), but
+fails ``electrical`` on one net of the change:
+
+::
+
+    fail slew/func/SS: 3 pins over; worst eco_stop_1/B 0.7085 ns (at most 0.32), eco_stop_2/Y 0.6591 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst eco_stop_2/Y 41.36 fF (at most 23.04)
+
+The release gate ``eco_stop_2``, an ``AOI21x1``, was placed at the centroid of
+its pins, near the sweep logic at 142 um, and drives the stop register's
+``AND3`` at 346 um. The script now gives every new net whose loads see more
+than 192 ps on placement estimates a ``BUFx4`` beside its driver and then
+further ones halfway to the loads. On this layout that takes two buffers and
+brings the far load from 699 ps to 115 ps by estimate. That version has not
+been routed yet.
+
+The full route also moved the top's worst setup path, from the reset
+synchronizer to ``phases/phase[2]``, from +23.7 ps to +0.2 ps at SS, with no
+cell of that path changed.
+
+=============================  ==============  ==============
+Figure                         base top        stop top
+=============================  ==============  ==============
+cells added, moved             none            13, 0
+setup at SS                    +23.7 ps        +0.2 ps
+hold at FF                     +2.7 ps         +1.4 ps
+slew misses                    0               3 pins, 1 net
+route violations               0               0 after 47 passes
+verdict                        PASS            FAIL, electrical
+=============================  ==============  ==============

@@ -19,24 +19,39 @@ eye_slice_stop,die_area_um2,11275
 eye_slice_stop,eco_cells,41
 eye_slice_stop,excepted_endpoints,0
 eye_slice_stop,exceptions,4
-eye_slice_stop,hold_slack_ns,0.009615
+eye_slice_stop,hold_slack_ns,0.00951
 eye_slice_stop,period_ns,0.941
-eye_slice_stop,power_mw,86.6383
-eye_slice_stop,setup_slack_ns,0.101304
+eye_slice_stop,power_mw,86.6411
+eye_slice_stop,setup_slack_ns,0.10584
 eye_slice_stop,synth_cells,25783
 eye_slice_stop,timed_endpoints,15412
-eye_slice_stop,wire_length_um,138069
+eye_slice_stop,wire_length_um,138065
 skomer_eye,bench_ui_per_kcycle,8000
-skomer_eye,cell_area_um2,6078.31
+skomer_eye,cell_area_um2,6199.5
 skomer_eye,core_area_um2,126050
 skomer_eye,die_area_um2,127000
 skomer_eye,excepted_endpoints,328
 skomer_eye,exceptions,12
-skomer_eye,hold_slack_ns,0.003071
+skomer_eye,hold_slack_ns,0.002658
 skomer_eye,max_delays_ns,12.941
 skomer_eye,period_ns,0.941
-skomer_eye,power_mw,719.562
-skomer_eye,setup_slack_ns,0.005987
+skomer_eye,power_mw,719.757
+skomer_eye,setup_slack_ns,0.023749
 skomer_eye,synth_cells,38238
 skomer_eye,timed_endpoints,30930
-skomer_eye,wire_length_um,508994
+skomer_eye,wire_length_um,509911
+skomer_eye_stop,bench_ui_per_kcycle,8000
+skomer_eye_stop,cell_area_um2,6200.95
+skomer_eye_stop,core_area_um2,126050
+skomer_eye_stop,die_area_um2,127000
+skomer_eye_stop,eco_cells,13
+skomer_eye_stop,excepted_endpoints,328
+skomer_eye_stop,exceptions,12
+skomer_eye_stop,hold_slack_ns,0.001447
+skomer_eye_stop,max_delays_ns,12.941
+skomer_eye_stop,period_ns,0.941
+skomer_eye_stop,power_mw,719.911
+skomer_eye_stop,setup_slack_ns,0.000243
+skomer_eye_stop,synth_cells,36777
+skomer_eye_stop,timed_endpoints,30950
+skomer_eye_stop,wire_length_um,512124

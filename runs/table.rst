@@ -159,3 +159,43 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - 0 after 6 passes
      - 6,078 um2 of cells
      - Closure of the base revision
+   * - top, routed-database repair of touched nets only
+     - 5cf9f83
+     - detailed routing, crashed
+     - +18.6 ps by estimate
+     - 0
+     - not run
+     - 0
+     - 1.83 million after one pass
+     - not measured
+     - Top slew on long select nets
+   * - top, slew repair after global routing, from an empty build
+     - 488836b
+     - GDS, sign-off
+     - +23.7 ps
+     - 0
+     - +2.7 ps at FF
+     - 0
+     - 0 after 47 passes
+     - 6,200 um2 of cells
+     - Top slew on long select nets
+   * - slice of revision stop
+     - 488836b
+     - GDS, sign-off
+     - +105.8 ps
+     - 0
+     - +9.5 ps at FF
+     - 0
+     - 0 after 7 passes
+     - 3,772 um2 of cells
+     - Saturation stop ECO
+   * - top of revision stop
+     - e3f542f
+     - GDS, sign-off
+     - +0.2 ps
+     - 0
+     - +1.4 ps at FF
+     - 0
+     - 0 after 47 passes
+     - 6,201 um2 of cells
+     - Saturation stop ECO
