@@ -411,56 +411,64 @@ proc eco_load_slew {loads} {
 }
 
 proc eco_drive {} {
+  # every net is judged before the first buffer goes in, since after an insert_buffer the estimates read one
+  # long new net of the top at 22 ps in place of 699
   estimate_parasitics -placement
-  set count 0
+  set slow {}
   foreach inst $::eco_added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isOutputSignal] || $net eq "NULL"} continue
       set loads {}
-      set sum_x 0
-      set sum_y 0
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
           lappend loads $load
-          lassign [[$load getInst] getLocation] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
         }
       }
-      if {![llength $loads]} continue
-      set worst [eco_load_slew $loads]
-      set before $worst
-      set target_x [expr {$sum_x / [llength $loads]}]
-      set target_y [expr {$sum_y / [llength $loads]}]
-      lassign [$inst getLocation] x y
-
-      # the first buffer stands beside the driver, each further one halfway to the loads
-      for {set step 0} {$worst > 0.6 * 320 && $step < 4} {incr step} {
-        if {$step > 0} {
-          set x [expr {($x + $target_x) / 2}]
-          set y [expr {($y + $target_y) / 2}]
-        }
-        set pins {}
-        foreach load $loads {
-          lappend pins [get_pins [$load getName]]
-        }
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[lindex $loads 0] getNet] getName]] -load_pins $pins \
-          -buffer_name eco_drive_$count -net_name eco_drive_$count \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        set buffer [[[lindex $loads 0] getNet] getFirstDriverInst]
-        lappend ::eco_added $buffer
-        dict set ::eco_near $buffer [list $x $y]
-        eco_touch [[$buffer findITerm A] getNet]
-        eco_touch [[$buffer findITerm Y] getNet]
-        incr count
-        estimate_parasitics -placement
-        set worst [eco_load_slew $loads]
-      }
-      if {$worst != $before} {
-        puts "eco: [$net getName] from [$inst getName] had [format %.1f $before] ps at its loads, [format %.1f $worst] ps buffered"
+      if {[llength $loads] && [eco_load_slew $loads] > 0.6 * 320} {
+        lappend slow [list $inst $loads [eco_load_slew $loads]]
       }
     }
+  }
+
+  set count 0
+  foreach item $slow {
+    lassign $item inst loads before
+    set worst $before
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set target_x [expr {$sum_x / [llength $loads]}]
+    set target_y [expr {$sum_y / [llength $loads]}]
+    lassign [$inst getLocation] x y
+
+    # the first buffer stands beside the driver, each further one halfway to the loads
+    for {set step 0} {$worst > 0.6 * 320 && $step < 4} {incr step} {
+      if {$step > 0} {
+        set x [expr {($x + $target_x) / 2}]
+        set y [expr {($y + $target_y) / 2}]
+      }
+      set pins {}
+      foreach load $loads {
+        lappend pins [get_pins [$load getName]]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[lindex $loads 0] getNet] getName]] -load_pins $pins \
+        -buffer_name eco_drive_$count -net_name eco_drive_$count \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set buffer [[[lindex $loads 0] getNet] getFirstDriverInst]
+      lappend ::eco_added $buffer
+      dict set ::eco_near $buffer [list $x $y]
+      eco_touch [[$buffer findITerm A] getNet]
+      eco_touch [[$buffer findITerm Y] getNet]
+      incr count
+      estimate_parasitics -placement
+      set worst [eco_load_slew $loads]
+    }
+    puts "eco: [$inst getName] drove [format %.1f $before] ps at its loads, [format %.1f $worst] ps buffered"
   }
   puts "eco: $count drive buffers"
 }

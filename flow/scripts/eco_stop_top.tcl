@@ -27,6 +27,12 @@ foreach target [dict keys $eco_cones] {
 
 eco_use_spares
 
+# the reset's root gate is small and heads the reset tree's longest paths, where the new gate's wire cost 23 ps
+# at the slow corner, so the header's term takes a buffer of its own beside that gate
+set reset_root [[$block findNet core_reset] getFirstDriverInst]
+set reset_tap [eco_cell header_reset BUFx2_ASAP7_75t_L [eco_point $reset_root]]
+eco_connect $reset_tap A [$block findNet core_reset]
+
 # the sweep header's bit 58 takes the stop register where the base revision loaded 0
 # a header is loaded out of reset when start and link_up meet, so the base input only gains that term
 # the register takes its name in the patched sources' netlist, where no reset to 0 is inferred from the header
@@ -38,7 +44,7 @@ set start [$block findInst {pack/start$_SDFF_PP0_}]
 set base_input [[$header findITerm D] getNet]
 set loaded [eco_cell header_saturated NOR3x1_ASAP7_75t_L [eco_point $header]]
 eco_connect $loaded A [[$start findITerm QN] getNet]
-eco_connect $loaded B [$block findNet core_reset]
+eco_connect $loaded B [eco_output $reset_tap Y header_reset]
 eco_connect $loaded C [[$stop_hold findITerm QN] getNet]
 set header_gate [eco_cell header_saturated_or AO21x1_ASAP7_75t_L [eco_point $header]]
 eco_connect $header_gate A1 [eco_output $loaded Y header_saturated]
@@ -106,6 +112,8 @@ set eco_block_hold_margin 16
 eco_hold
 eco_place
 eco_count top
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators
 
 eco_route
 eco_write
