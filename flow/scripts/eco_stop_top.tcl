@@ -87,6 +87,32 @@ foreach side {west east} group [list [lrange $ordered 0 [expr {$half - 1}]] [lra
 
 eco_place
 eco_drive
+
+# a slice's flag leaves through the slice's own output stage, which drove 112 um of spine to the OR at 390 ps on the
+# routed top, so every flag takes a buffer just below its pin
+foreach slice $slices {
+  set iterm [$slice findITerm upd_saturated]
+  set pins {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins [get_pins [$load getName]]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  set y [expr {$y - 4 * $dbu}]
+  set name [$slice getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pins \
+    -buffer_name flag_$name -net_name flag_$name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other getInst] ne $slice} {
+      set buffer [$other getInst]
+    }
+  }
+  lappend eco_added $buffer
+  dict set eco_near $buffer [list $x $y]
+  eco_touch [[$buffer findITerm A] getNet]
+  eco_touch [[$buffer findITerm Y] getNet]
+}
 eco_place
 
 # both legs of the stop path before routing, each with half a cycle at the slice boundary
