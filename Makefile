@@ -153,7 +153,7 @@ define signoff_revision
 	{ signoff run signoff/eye_slice$(2).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/eye_slice$(2) > $(SIGNOFF_OUT)/eye_slice$(2).log 2>&1; \
 	  signoff run signoff/skomer_eye$(2).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/skomer_eye$(2) > $(SIGNOFF_OUT)/skomer_eye$(2).log 2>&1; } & \
 	for check in $(3); do \
-	  $(MAKE) --no-print-directory $$check VARIANT=$(1) NUM_CORES=$(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$check$(2).log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
+	  $(MAKE) --no-print-directory $$check VARIANT=$(1) NUM_CORES=$(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$${check}$(2).log 2>&1 && echo "$$check: pass" || echo "$$check: FAIL"; \
 	done > $(SIGNOFF_OUT)/own_checks$(2).log; \
 	wait
 	cat $(SIGNOFF_OUT)/own_checks$(2).log

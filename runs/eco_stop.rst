@@ -134,15 +134,9 @@ fails ``electrical`` on one net of the change:
 
 The release gate ``eco_stop_2``, an ``AOI21x1``, was placed at the centroid of
 its pins, near the sweep logic at 142 um, and drives the stop register's
-``AND3`` at 346 um. The script now gives every new net whose loads see more
-than 192 ps on placement estimates a ``BUFx4`` beside its driver and then
-further ones halfway to the loads. On this layout that takes two buffers and
-brings the far load from 699 ps to 115 ps by estimate. That version has not
-been routed yet.
-
-The full route also moved the top's worst setup path, from the reset
-synchronizer to ``phases/phase[2]``, from +23.7 ps to +0.2 ps at SS, with no
-cell of that path changed.
+``AND3`` at 346 um. The full route also moved the top's worst setup path, from
+the reset synchronizer to ``phases/phase[2]``, from +23.7 ps to +0.2 ps at SS.
+The cause of that loss is given under Second top change below.
 
 =============================  ==============  ==============
 Figure                         base top        stop top
@@ -154,3 +148,64 @@ slew misses                    0               3 pins, 1 net
 route violations               0               0 after 47 passes
 verdict                        PASS            FAIL, electrical
 =============================  ==============  ==============
+
+Second top change
+-----------------
+
+The first change's lost setup was not the route's doing. The header's new
+``NOR3`` took ``core_reset`` at the root of the reset tree, whose driver
+``_07_`` is an ``AOI21x1`` that heads the top's worst setup paths. The new gate
+stands 13 um away, and its wire took that driver from 1.6 fF to 6.2 fF at SS:
+
+::
+
+    base   2    1.5790    0.0263    0.0154    0.7129 ^ _07_/Y (AOI21x1_ASAP7_75t_SL)
+    stop   3    6.1594    0.0691    0.0332    0.7298 ^ _07_/Y (AOI21x1_ASAP7_75t_SL)
+
+The header's reset term now takes a ``BUFx2`` of its own beside ``_07_``.
+
+The drive buffering committed after the first change did not act on the
+release gate when it ran. It judged each new net in turn, and after the first
+``insert_buffer`` the placement estimates read the release gate's net at 22 ps
+in place of 699 ps, so that net went unbuffered. Every new net is now judged
+before the first buffer goes in, and four nets take eight ``BUFx4`` between
+them.
+
+A trial of that version (commit 19bd02c) on the previous build's base top,
+routed on six threads, kept +22.0 ps of setup at SS and +3.9 ps of hold, and
+failed ``electrical`` on one more pin:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst eco_stop_4/C 0.3904 ns (at most 0.32)
+
+``eco_stop_4`` is the ``OR5`` of the upward leg, and its input ``C`` is
+``slice7``'s flag, driven over 112 um of spine by the slice's own output
+stage. Each slice's flag now takes a ``BUFx4`` just below its pin (commit
+0d8b351), which brings the flags' pins to 21 ps by estimate.
+
+On the placed database at SS, before routing:
+
+=====================================  ============  ============  ============
+Figure                                 first         trial         final
+=====================================  ============  ============  ============
+reset path to ``phases/phase[2]``      +52.6 ps      +72.5 ps      +72.5 ps
+release gate's far load slew           699.3 ps      114.7 ps      114.7 ps
+cells added by the script              12            21            29
+=====================================  ============  ============  ============
+
+The legs of the stop path on the placed database of the final change, with
+placement estimates at SS:
+
+=======  ==============  ================  =================
+Slice    upward setup    downward setup    hold at ctl_stop
+=======  ==============  ================  =================
+slice0   +328.9 ps       +246.8 ps         +237.3 ps
+slice1   +366.7 ps       +254.8 ps         +244.6 ps
+slice2   +406.6 ps       +292.8 ps         +220.1 ps
+slice3   +446.2 ps       +281.7 ps         +229.1 ps
+slice4   +445.0 ps       +438.5 ps         +126.0 ps
+slice5   +435.9 ps       +413.0 ps         +149.9 ps
+slice6   +517.2 ps       +391.2 ps         +170.5 ps
+slice7   +444.0 ps       +400.0 ps         +165.9 ps
+=======  ==============  ================  =================

@@ -199,3 +199,53 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - 0 after 47 passes
      - 6,201 um2 of cells
      - Saturation stop ECO
+   * - top of revision stop, reset tap and new nets judged first, trial on the previous build, six threads
+     - 19bd02c
+     - GDS, sign-off of electrical, slack and frozen
+     - +22.0 ps
+     - 0
+     - +3.9 ps at FF
+     - 0
+     - 0 after 49 passes
+     - not measured
+     - Saturation stop ECO
+   * - slice, one make signoff from an empty build
+     - 19bd02c
+     - GDS, sign-off
+     - +102.2 ps
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0
+     - 3,766 um2 of cells
+     - Saturation stop ECO
+   * - top, one make signoff from an empty build
+     - 19bd02c
+     - GDS, sign-off
+     - +23.7 ps
+     - 0
+     - +2.7 ps at FF
+     - 0
+     - 0 after 47 passes
+     - 6,200 um2 of cells
+     - Saturation stop ECO
+   * - slice of revision stop, one make signoff from an empty build
+     - 19bd02c
+     - GDS, sign-off
+     - +105.8 ps
+     - 0
+     - +9.5 ps at FF
+     - 0
+     - 0 after 7 passes
+     - 3,772 um2 of cells
+     - Saturation stop ECO
+   * - top of revision stop, flags buffered, one make signoff from an empty build
+     - 0d8b351
+     - GDS, sign-off
+     - STOP_SETUP
+     - 0
+     - STOP_HOLD
+     - 0
+     - 0 after 49 passes
+     - STOP_AREA
+     - Saturation stop ECO
