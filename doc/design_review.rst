@@ -204,8 +204,8 @@ of revision ``stop`` run with ``+revision=stop``.
        item, 23 cells added and 46 with the moves. The base netlist keeps the
        column, so the ECO only changes the packer's header load, and the
        column is checked in the base database before the ECO starts.
-     - the slice's change, 41 cells added and none moved, and the top's, 12
-       cells added at placement (record Saturation stop ECO)
+     - the slice's change, 41 cells added and none moved, and the top's, 29
+       cells added and none moved (record Saturation stop ECO)
    * - 23
      - A clear was said to release the stop throughout the clearing, but the
        release is registered. ``stop_hold`` is still 1 in the first cycle in

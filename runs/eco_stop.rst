@@ -209,3 +209,37 @@ slice5   +435.9 ps       +413.0 ps         +149.9 ps
 slice6   +517.2 ps       +391.2 ps         +170.5 ps
 slice7   +444.0 ps       +400.0 ps         +165.9 ps
 =======  ==============  ================  =================
+
+Build from empty
+----------------
+
+One ``make signoff`` on eight threads, started at commit 19bd02c with an
+empty ``build/``, made and signed off both revisions. Commit 0d8b351, the
+flags' buffers, was checked out while the slice of revision ``stop`` was being
+routed, before the top's change script ran. The base slice and the base top
+came out bit for bit equal to the previous build's, and so did their sign-off
+figures. The top's change added 29 cells by the script's count
+(30 by sign-off's, which also counts the renamed header register) and moved none, and its full route ended clean after
+49 passes in 69 minutes.
+
+=============================  ==============  ==============  ==============
+Figure                         base top        first change    final change
+=============================  ==============  ==============  ==============
+cells added, moved             none            13, 0           30, 0
+setup at SS                    +23.7 ps        +0.2 ps         +19.1 ps
+hold at FF                     +2.7 ps         +1.4 ps         +2.5 ps
+slew misses                    0               3 pins, 1 net   0
+route violations               0               0 after 47      0 after 49
+verdict                        PASS            FAIL            PASS
+=============================  ==============  ==============  ==============
+
+The whole run took five hours and twenty minutes. The base revision's layouts were made in two
+hours and ten minutes, its sign-off and revision ``stop``'s layouts then ran side by side for
+one hour and forty minutes, and revision ``stop``'s sign-off took the rest.
+
+``signoff run --release`` then passed at every level on these layouts, the
+base slice on 29 checks, the base top on 30, the slice of revision ``stop`` on
+30 and its top on 31. In this run ``make signoff`` wrote every own check's log
+of revision ``stop`` to ``build/signoff/.log``, since the shell read
+``$check_stop`` as one unset name. The pass list and each check's results
+under ``build/checks/stop`` were whole, and the name is fixed after the run.

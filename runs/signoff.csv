@@ -41,17 +41,17 @@ skomer_eye,synth_cells,38238
 skomer_eye,timed_endpoints,30930
 skomer_eye,wire_length_um,509911
 skomer_eye_stop,bench_ui_per_kcycle,8000
-skomer_eye_stop,cell_area_um2,6200.95
+skomer_eye_stop,cell_area_um2,6202.65
 skomer_eye_stop,core_area_um2,126050
 skomer_eye_stop,die_area_um2,127000
-skomer_eye_stop,eco_cells,13
+skomer_eye_stop,eco_cells,30
 skomer_eye_stop,excepted_endpoints,328
 skomer_eye_stop,exceptions,12
-skomer_eye_stop,hold_slack_ns,0.001447
+skomer_eye_stop,hold_slack_ns,0.002524
 skomer_eye_stop,max_delays_ns,12.941
 skomer_eye_stop,period_ns,0.941
-skomer_eye_stop,power_mw,719.911
-skomer_eye_stop,setup_slack_ns,0.000243
+skomer_eye_stop,power_mw,719.91
+skomer_eye_stop,setup_slack_ns,0.019122
 skomer_eye_stop,synth_cells,36777
 skomer_eye_stop,timed_endpoints,30950
-skomer_eye_stop,wire_length_um,512124
+skomer_eye_stop,wire_length_um,512250

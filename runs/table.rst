@@ -242,10 +242,10 @@ parasitics. Area is the cell area, with the macros where the row says so.
    * - top of revision stop, flags buffered, one make signoff from an empty build
      - 0d8b351
      - GDS, sign-off
-     - STOP_SETUP
+     - +19.1 ps
      - 0
-     - STOP_HOLD
+     - +2.5 ps at FF
      - 0
      - 0 after 49 passes
-     - STOP_AREA
+     - 6,203 um2 of cells
      - Saturation stop ECO
