@@ -117,6 +117,7 @@ early:
 
 # the landing's flow: the slice through placement with its gates and floorplan check, the top's netlist, both levels' constraints
 ci: slice-place
+	$(MAKE) taps-check
 	$(MAKE) slice-check
 	$(MAKE) slice-abstract
 	$(MAKE) top-synth
@@ -130,7 +131,7 @@ clean-top:
 
 # the project's own checks, with each revision's results in a folder of its own
 CHECKS_BUILD = build/checks$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
-include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk checks/port_trace.mk
+include checks/scan_shift.mk checks/reset_x.mk checks/flat_timing.mk checks/targets.mk checks/port_trace.mk checks/taps.mk
 
 # revision stop, patched from the base sources, and its layouts changed from the base revision's
 include eco/stop.mk flow/eco_stop.mk
@@ -141,7 +142,7 @@ include flow/handoff.mk
 # every level from the flow to GDS, then sign-off of the slice and the top in turn, since the top's run reads the slice's verdict,
 # with the own checks beside them, each run to its end so that every miss is seen
 # revision stop's layouts are changed from the base revision's, so the base comes first, and a miss in its sign-off still lets stop run
-OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets port-trace
+OWN_CHECKS = scan-shift-slice scan-shift-top reset-x-slice reset-x-top flat-timing targets port-trace taps-check
 OWN_CHECKS_STOP = $(filter-out port-trace,$(OWN_CHECKS)) stop-port-trace
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4

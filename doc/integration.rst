@@ -173,7 +173,8 @@ Control         Use
 ==============  =====================================================================
 
 With ``test_mode`` at 1 the resets bypass their synchronizers and reach the
-registers directly, so the tester controls them. The flops of the two reset
+registers directly, so the tester controls them, and each side samples its
+inputs from the first edge of its clock after its reset rises. The flops of the two reset
 synchronizers are on no chain. Clock gates take ``scan_en`` on their test
 enable, so they pass the clock while the chains shift. The constraints time two
 modes, ``func`` and ``shift``. Shift runs both clocks at 10 ns with

@@ -5,8 +5,10 @@ This document states everything that can be seen at the ports of ``skomer_eye``
 and of its hardened partition ``eye_slice``. It is written to verify from. Times
 are counted in port cycles of ``clk``. Port cycle *t* is the period that ends
 with rising edge *t*, and an input present in port cycle *t* is sampled on edge
-*t*. The filter size ``TAPS`` is a parameter of both levels (6 unless stated,
-4 to 8 accepted), and ``H = floor(TAPS / 2)`` below.
+*t*. The filter size ``TAPS`` is a parameter of both levels and is 4 in the
+delivered block. The top instantiates the hardened slice without a parameter,
+so the top's ``TAPS`` must equal the slice's, and the top's elaboration stops at
+any other value. ``H = floor(TAPS / 2)`` below.
 
 Top ports
 ---------
@@ -43,9 +45,9 @@ Pass-through
 
 ``smp_out_data`` and ``smp_out_valid`` in port cycle *t* + 4 equal
 ``smp_in_data`` and ``smp_in_valid`` of port cycle *t*. The latency is fixed at
-4 cycles and does not depend on the control state. ``smp_out_valid`` is 0 while
-the core logic is in reset and for the 4 cycles after it, until the first
-accepted word arrives.
+4 cycles and does not depend on the control state. ``smp_out_valid`` is 0 from
+the port cycle after the one in which ``rst_n`` falls, while the core logic is
+in reset and for the 4 cycles after it, until the first accepted word arrives.
 
 Records
 -------
@@ -119,8 +121,9 @@ cycle *t* makes *t* + 1 to *t* + 32 draining and *t* + 33 stopped. A sweep
 accepted in running in cycle *t* makes *t* + 1 to *t* + 32 draining and
 *t* + 33 sweeping, and one accepted in stopped makes *t* + 1 sweeping. A start
 accepted in cycle *t* makes *t* + 1 running. The end of sweeping depends on the
-link and its synchronizers. The state is stopped from 3 to 8 cycles after the
-``lnk_clk`` edge on which the trailer is taken.
+link and its synchronizers. The first stopped port cycle ends with the third to
+the eighth ``clk`` edge after the ``lnk_clk`` edge on which the trailer is
+taken.
 
 Dispatch
 --------
@@ -205,14 +208,14 @@ Bits     Content
 31:16    UI records rejected in running (length or invalid samples)
 47:32    command records ignored
 55:48    sequence number, 0 for the first frame after ``rst_n``
-56       abort, the previous sweep was aborted by a link reset
+56       abort, the previous sweep since ``rst_n`` was aborted by a link reset
 57       clear, this sweep clears the counters behind the read
 58       status ``saturated``, always 0 in the base revision (see Revision stop)
 63:59    0
 =======  ====================================================================
 
 The three counts saturate at 65,535. They cover the port cycles after the
-previous sweep command up to and including the cycle of this frame's sweep
+previous accepted sweep command up to and including the cycle of this frame's sweep
 command, or since the end of ``rst_n`` for the first frame. Records in cycles
 in which the block is in reset are not counted.
 
@@ -269,9 +272,10 @@ reading when the core sees the link reset. The remaining words of a clearing
 sweep are read at one a cycle. Either sweep passes to stopped 32 cycles after
 its last read, or after the abort is seen when it stops reading. An aborted frame uses up its sequence
 number, and the next header carries the abort flag. The first read is not seen
-at the ports. It comes at the earliest in the cycle after the sweep command, so
-a link reset that the core sees within a few cycles of the command may either
-delay the sweep or abort it.
+at the ports. With *X* the first sweeping cycle, a link reset that falls before
+port cycle *X* + 1 delays the sweep, one that falls in *X* + 1 may delay or
+abort it, and a later one aborts it. The core sees a link reset on the third
+``clk`` edge after it falls.
 
 With both resets together, each side follows its own reset and the frame is
 simply dropped.
@@ -293,7 +297,7 @@ Port                         Dir    Content
 ``win_valid``                in     a window is offered
 ``win_data``                 in     ``10 * (TAPS + 5)`` bits, window sample *m* in bits 10m+9:10m
 ``win_frac[4:0]``            in     ``start[4:0]``
-``win_len[7:0]``             in     ``length``
+``win_len[7:0]``             in     ``length``, 112 to 160
 ``win_phase[2:0]``           in     base phase *p*
 ``ctl_clear``                in     a pulse that starts zeroing every counter
 ``ctl_swp_read``             in     read the word of sweep step ``ctl_swp_addr``
@@ -313,8 +317,16 @@ Sweep step *s* reads level ``s / 8``, bank ``(s / 2) mod 4`` and macro
 ``swp_data`` follow ``ctl_swp_read`` by a fixed latency of 4 cycles in every
 slice. A window on ``win_valid`` in cycle *t* is written to the counters by
 cycle *t* + 24, and a sweep read of its counter must come at least 12 cycles
-after it. After ``rst_n`` or ``ctl_clear`` the slice zeroes its 128 words in
-128 cycles and ignores windows and sweep reads in that time. A clear during the
+after cycle *t*. A sweep read in cycle *t* + 8 is refused, since the window's
+updates hold the read port of every bank in that cycle. A refused read gives no
+``swp_valid`` and clears nothing. The top reads only after its 32-cycle drain,
+so none of its reads is refused. A read in any cycle after a clearing read of
+the same word returns the zero that the clear wrote, with the updates since
+then counted. After ``rst_n`` or ``ctl_clear`` the slice zeroes its 128 words in
+128 cycles and ignores windows and sweep reads in that time. With ``ctl_clear``
+in cycle *c*, a window counts only from cycle *c* + 121 and a sweep read is
+answered only from *c* + 129. After ``rst_n``, with *c* the first cycle with
+``rst_n`` at 1, from *c* + 120 and *c* + 128. A clear during the
 zeroing starts it again. ``ctl_offset`` must be steady while windows are in
 flight.
 
@@ -483,8 +495,8 @@ change.
 =====================  =====  ============================================================
 Slice port             Dir    Content
 =====================  =====  ============================================================
-``ctl_stop``           in     the stop, a level from the top's ``stop_hold``
-``upd_saturated``      out    a bank of the slice wrote a saturating update in the cycle before
+``ctl_stop``           in     the stop, a level from the top's ``stop_hold``, the counts of windows in flight when it falls are free
+``upd_saturated``      out    a bank's result register held a saturating update in the cycle before, written or held back by the stop
 =====================  =====  ============================================================
 
 Each top leg of the stop has half a cycle, since the slice's port register

@@ -58,7 +58,9 @@ The slice is hardened once and placed eight times as ``slice0`` (west) to
 ``slice7``. The filter size ``TAPS`` is a parameter of both levels. Six taps
 were planned and four to eight are accepted. Four taps bring the placed slice
 nearest 27,000 cells (26,681 with its tap cells, against 35,216 at six), so
-``TAPS`` is 4, and the slice is hardened with no parameter override.
+``TAPS`` is 4, and the slice is hardened with no parameter override. The
+top's ``TAPS`` must therefore equal the slice's, and the top's elaboration
+stops at any other value.
 
 The top was estimated at 18,000 cells of its own. Its first synthesis gave
 38,400. The eight window cutters take 15,000 of them, because each holds two

@@ -10,7 +10,7 @@
      output logic [1:0]       read_enable,
      output logic [6:0]       read_address,
      input  logic [1:0][63:0] read_data,
-@@ -61,12 +64,8 @@
+@@ -62,12 +65,8 @@
      logic [6:0]  result_word;
      logic [3:0]  result_lane_hit;
      logic [63:0] result_data;
@@ -23,22 +23,18 @@
  
      logic        delay1_valid;
      logic        delay1_macro;
-@@ -193,8 +192,11 @@
+@@ -200,13 +199,16 @@
          delay2_data <= delay1_data;
      end
  
 +    assign saturated = result_saturated;
 +
      // u4 write port
-     // Zeroing and the clear behind a sweep read write whole words of zero.
+     // Zeroing and the clear behind a sweep read write whole words of zero. A
+     // clearing read writes in the slot of its own read, which no update holds.
 +    // The stop gates only the update term, so zeroing and clearing go on.
      assign blank = zeroing || |clear_write;
- 
-     always_comb begin
-@@ -209,8 +211,8 @@
-         end
-     end
- 
+     assign write_address = zeroing ? zero_word : result_word;
 -    assign write_enable[0] = zeroing || clear_write[0] || (result_valid && !result_macro);
 -    assign write_enable[1] = zeroing || clear_write[1] || (result_valid && result_macro);
 +    assign write_enable[0] = zeroing || clear_write[0] || (result_valid && !result_macro && !stop);
@@ -137,7 +133,7 @@
          step <= '0;
 --- a/rtl/top/skomer_eye.sv
 +++ b/rtl/top/skomer_eye.sv
-@@ -93,6 +93,7 @@
+@@ -100,6 +100,7 @@
  
    // commands and control state
    logic         running;
@@ -145,7 +141,7 @@
    logic         start;
    logic         write_enable;
    logic [1:0]   write_addr;
-@@ -114,6 +115,7 @@
+@@ -121,6 +122,7 @@
      .sweep_done(sweep_done),
      .lane_dispatch(lane_dispatch),
      .running(running),
@@ -153,7 +149,7 @@
      .start(start),
      .write_enable(write_enable),
      .write_addr(write_addr),
-@@ -229,6 +231,24 @@
+@@ -236,6 +238,24 @@
      .slice_bundle(slice_control)
    );
  
@@ -178,7 +174,7 @@
    // slices
    logic [7:0]       swp_valid;
    logic [7:0][63:0] swp_data;
-@@ -246,8 +266,10 @@
+@@ -253,8 +273,10 @@
      .ctl_swp_addr(slice_control[0][10:1]),
      .ctl_swp_clear(slice_control[0][0]),
      .ctl_offset(slice_control[0][21:12]),
@@ -189,7 +185,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[1:0]),
-@@ -267,8 +289,10 @@
+@@ -274,8 +296,10 @@
      .ctl_swp_addr(slice_control[1][10:1]),
      .ctl_swp_clear(slice_control[1][0]),
      .ctl_offset(slice_control[1][21:12]),
@@ -200,7 +196,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[3:2]),
-@@ -288,8 +312,10 @@
+@@ -295,8 +319,10 @@
      .ctl_swp_addr(slice_control[2][10:1]),
      .ctl_swp_clear(slice_control[2][0]),
      .ctl_offset(slice_control[2][21:12]),
@@ -211,7 +207,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[5:4]),
-@@ -309,8 +335,10 @@
+@@ -316,8 +342,10 @@
      .ctl_swp_addr(slice_control[3][10:1]),
      .ctl_swp_clear(slice_control[3][0]),
      .ctl_offset(slice_control[3][21:12]),
@@ -222,7 +218,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[7:6]),
-@@ -330,8 +358,10 @@
+@@ -337,8 +365,10 @@
      .ctl_swp_addr(slice_control[4][10:1]),
      .ctl_swp_clear(slice_control[4][0]),
      .ctl_offset(slice_control[4][21:12]),
@@ -233,7 +229,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[9:8]),
-@@ -351,8 +381,10 @@
+@@ -358,8 +388,10 @@
      .ctl_swp_addr(slice_control[5][10:1]),
      .ctl_swp_clear(slice_control[5][0]),
      .ctl_offset(slice_control[5][21:12]),
@@ -244,7 +240,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[11:10]),
-@@ -372,8 +404,10 @@
+@@ -379,8 +411,10 @@
      .ctl_swp_addr(slice_control[6][10:1]),
      .ctl_swp_clear(slice_control[6][0]),
      .ctl_offset(slice_control[6][21:12]),
@@ -255,7 +251,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[13:12]),
-@@ -393,8 +427,10 @@
+@@ -400,8 +434,10 @@
      .ctl_swp_addr(slice_control[7][10:1]),
      .ctl_swp_clear(slice_control[7][0]),
      .ctl_offset(slice_control[7][21:12]),
@@ -266,7 +262,7 @@
      .test_mode(test_mode),
      .scan_en(scan_en),
      .scan_in(scan_in[15:14]),
-@@ -460,6 +496,7 @@
+@@ -467,6 +503,7 @@
      .frame_abort(frame_abort),
      .frame_sequence(frame_sequence),
      .header_counts(header_counts),

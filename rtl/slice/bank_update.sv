@@ -32,17 +32,17 @@ module bank_update #(
 
     logic        u2_valid;
     logic        u2_sweep;
+    logic        u2_clear;
     logic        u2_macro;
     logic [6:0]  u2_word;
     logic [1:0]  u2_lane;
-    logic [1:0]  clear_write;
-    logic [6:0]  clear_word;
 
     logic        match_u3;
     logic        match_result;
     logic        match_delay1;
 
     logic        u3_valid;
+    logic        u3_clear;
     logic        u3_macro;
     logic [6:0]  u3_word;
     logic [3:0]  u3_lane_hit;
@@ -57,6 +57,7 @@ module bank_update #(
     logic [3:0]  full;
 
     logic        result_valid;
+    logic [1:0]  clear_write;
     logic        result_macro;
     logic [6:0]  result_word;
     logic [3:0]  result_lane_hit;
@@ -91,10 +92,12 @@ module bank_update #(
     end
 
     // u1 read port
-    assign sweep_hit = sweep_read && sweep_step[2:1] == 2'(BANK) && !zeroing;
+    // An update and a sweep read of the bank in one cycle would need two read
+    // ports, so the update takes the port and the sweep read is refused.
     assign update_hit = update_valid && !zeroing;
+    assign sweep_hit = sweep_read && sweep_step[2:1] == 2'(BANK) && !zeroing && !update_hit;
 
-    assign read_address = sweep_hit ? sweep_step[9:3] : update_level;
+    assign read_address = update_hit ? update_level : sweep_step[9:3];
     assign read_enable[0] = (update_hit && !update_phase[2]) || (sweep_hit && !sweep_step[0]);
     assign read_enable[1] = (update_hit && update_phase[2]) || (sweep_hit && sweep_step[0]);
 
@@ -102,39 +105,40 @@ module bank_update #(
         if (!rst_n) begin
             u2_valid <= 1'b0;
             u2_sweep <= 1'b0;
-            clear_write <= '0;
+            u2_clear <= 1'b0;
         end
         else begin
             u2_valid <= update_hit;
             u2_sweep <= sweep_hit;
-            clear_write[0] <= sweep_hit && sweep_clear && !sweep_step[0];
-            clear_write[1] <= sweep_hit && sweep_clear && sweep_step[0];
+            u2_clear <= sweep_hit && sweep_clear;
         end
     end
 
     always_ff @(posedge clk) begin
-        u2_macro <= sweep_hit ? sweep_step[0] : update_phase[2];
-        u2_word <= update_level;
+        u2_macro <= update_hit ? update_phase[2] : sweep_step[0];
+        u2_word <= read_address;
         u2_lane <= update_phase[1:0];
-        clear_word <= sweep_step[9:3];
     end
 
     // u2 forwarding select
-    // In u3 the result register and its two copies hold the three updates
-    // before this one, whose writes the macro read missed or met on its own
-    // edge. Those updates are in u3, the result register and the first copy
-    // now, so they are compared here and the newest match is registered.
-    assign match_u3 = u3_valid && u3_macro == u2_macro && u3_word == u2_word;
-    assign match_result = result_valid && result_macro == u2_macro && result_word == u2_word;
+    // In u3 the result register and its two copies hold the three writes
+    // before this read, which the macro read missed or met on its own edge.
+    // Those writes are in u3, the result register and the first copy now, so
+    // they are compared here and the newest match is registered. A clearing
+    // read's zero travels as such a write, so later reads see it.
+    assign match_u3 = (u3_valid || u3_clear) && u3_macro == u2_macro && u3_word == u2_word;
+    assign match_result = (result_valid || |clear_write) && result_macro == u2_macro && result_word == u2_word;
     assign match_delay1 = delay1_valid && delay1_macro == u2_macro && delay1_word == u2_word;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             u3_valid <= 1'b0;
+            u3_clear <= 1'b0;
             sweep_valid <= 1'b0;
         end
         else begin
             u3_valid <= u2_valid;
+            u3_clear <= u2_clear;
             sweep_valid <= u2_sweep;
         end
     end
@@ -150,13 +154,13 @@ module bank_update #(
         read_word <= read_data[u2_macro];
     end
 
-    assign sweep_data = read_word;
-
     // u3 merge, increment and saturate
     assign base = ({64{take_read}} & read_word)
                 | ({64{take_result}} & result_data)
                 | ({64{take_delay1}} & delay1_data)
                 | ({64{take_delay2}} & delay2_data);
+
+    assign sweep_data = base;
 
     for (genvar i = 0; i < 4; i++) begin : lane
         logic [15:0] count;
@@ -173,11 +177,14 @@ module bank_update #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+            clear_write <= '0;
             delay1_valid <= 1'b0;
         end
         else begin
             result_valid <= u3_valid;
-            delay1_valid <= result_valid;
+            clear_write[0] <= u3_clear && !u3_macro;
+            clear_write[1] <= u3_clear && u3_macro;
+            delay1_valid <= result_valid || |clear_write;
         end
     end
 
@@ -185,7 +192,7 @@ module bank_update #(
         result_macro <= u3_macro;
         result_word <= u3_word;
         result_lane_hit <= u3_lane_hit;
-        result_data <= merged;
+        result_data <= u3_clear ? '0 : merged;
         result_saturated <= u3_valid && |full;
         delay1_macro <= result_macro;
         delay1_word <= result_word;
@@ -194,21 +201,10 @@ module bank_update #(
     end
 
     // u4 write port
-    // Zeroing and the clear behind a sweep read write whole words of zero.
+    // Zeroing and the clear behind a sweep read write whole words of zero. A
+    // clearing read writes in the slot of its own read, which no update holds.
     assign blank = zeroing || |clear_write;
-
-    always_comb begin
-        if (zeroing) begin
-            write_address = zero_word;
-        end
-        else if (|clear_write) begin
-            write_address = clear_word;
-        end
-        else begin
-            write_address = result_word;
-        end
-    end
-
+    assign write_address = zeroing ? zero_word : result_word;
     assign write_enable[0] = zeroing || clear_write[0] || (result_valid && !result_macro);
     assign write_enable[1] = zeroing || clear_write[1] || (result_valid && result_macro);
     assign write_data = blank ? '0 : result_data;

@@ -1,5 +1,4 @@
 module skomer_eye #(
-  // must equal the default of eye_slice, which is hardened with no parameter override
   parameter int TAPS = 4
 ) (
   input  logic         clk,
@@ -26,6 +25,14 @@ module skomer_eye #(
 );
 
   localparam int WIN = TAPS + 5;
+
+  // The slices are hardened at their default of 4 taps and take no parameter,
+  // so elaboration stops where the top's filter would differ from theirs.
+  localparam int SLICE_TAPS = 4;
+
+  if (TAPS != SLICE_TAPS) begin : taps_mismatch
+    $error("skomer_eye: TAPS %0d differs from the slices' %0d taps", TAPS, SLICE_TAPS);
+  end
 
   // resets, bypassed in test mode
   logic core_release;
