@@ -53,11 +53,12 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 
-# slew and hold repair on the routed database, when its extraction shows a slew miss or a hold miss
-# the margin is in percent of the slew limit
+# slew, hold and setup repair on the routed database, when its extraction shows a miss
+# the slew margin is in percent of the slew limit, the others in ps
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_TRIGGER = 0
 export ECO_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # final

@@ -59,7 +59,7 @@ extract 5_route_before
 set hold [report_state "before repair"]
 use_mode func
 set slew_misses [sta::max_slew_violation_count]
-if {$slew_misses == 0 && $hold >= $::env(ECO_HOLD_TRIGGER)} {
+if {$slew_misses == 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && [worst_slack -max] >= 0} {
   puts "ECO DONE: nothing to repair"
   exit
 }
@@ -76,9 +76,20 @@ global_route -start_incremental
 if {$slew_misses > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
-set hold [report_state "after slew repair"]
-if {$hold < $::env(ECO_HOLD_TRIGGER)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_state "after slew repair"
+
+# hold in each mode with that mode's constraints, since one mode's repair does not see the other's paths
+foreach mode {func shift} {
+  use_mode $mode
+  if {[worst_hold] < $::env(ECO_HOLD_TRIGGER)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+}
+
+# setup in mode func, which the hold buffers and the extracted wires may have taken below zero
+use_mode func
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 
 # unchanged cells are locked while the new buffers are legalized, so that only new and resized cells move
