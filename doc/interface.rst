@@ -316,9 +316,10 @@ Sweep step *s* reads level ``s / 8``, bank ``(s / 2) mod 4`` and macro
 ``8 * bank + 4 * macro + j`` for lanes *j* = 0 to 3. ``swp_valid`` and
 ``swp_data`` follow ``ctl_swp_read`` by a fixed latency of 4 cycles in every
 slice. A window on ``win_valid`` in cycle *t* is written to the counters by
-cycle *t* + 24, and a sweep read of its counter must come at least 12 cycles
-after cycle *t*. A sweep read in cycle *t* + 8 is refused, since the window's
-updates hold the read port of every bank in that cycle. A refused read gives no
+cycle *t* + 24. A sweep read of its counter returns the counts with the window
+from cycle *t* + 9 on and without it up to cycle *t* + 7. A sweep read in cycle
+*t* + 8 is refused, since the window's updates hold the read port of every bank
+in that cycle. A refused read gives no
 ``swp_valid`` and clears nothing. The top reads only after its 32-cycle drain,
 so none of its reads is refused. A read in any cycle after a clearing read of
 the same word returns the zero that the clear wrote, with the updates since

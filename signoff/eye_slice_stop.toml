@@ -20,3 +20,8 @@ keep = ["base_layers", "placement", "outline", "clock_tree"]
 figure = "eco_nets"
 value = "nets_rerouted"
 max = 150
+
+[[extra_bench]]
+top = "eye_slice_tb"
+files = ["build/stop/tb_unit/eye_slice_tb.sv"]
+plusargs = ["+test=random", "+test=sweep_meets_update", "+test=clear_reread", "+test=sweep_traffic"]

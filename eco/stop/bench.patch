@@ -659,7 +659,7 @@
      logic [1:0][63:0] read_data;
 --- a/tb_unit/eye_slice_tb.sv
 +++ b/tb_unit/eye_slice_tb.sv
-@@ -17,8 +17,10 @@
+@@ -21,8 +21,10 @@
      logic [9:0]         ctl_swp_addr = '0;
      logic               ctl_swp_clear = 1'b0;
      logic [9:0]         ctl_offset = '0;
