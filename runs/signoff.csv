@@ -1,31 +1,31 @@
 name,figure,value
 eye_slice,bench_ui_per_kcycle,8000
-eye_slice,cell_area_um2,3792.08
+eye_slice,cell_area_um2,3799.9
 eye_slice,core_area_um2,10985.9
 eye_slice,die_area_um2,11275
 eye_slice,excepted_endpoints,0
 eye_slice,exceptions,4
-eye_slice,hold_slack_ns,0.011787
+eye_slice,hold_slack_ns,0.008282
 eye_slice,period_ns,0.941
-eye_slice,power_mw,86.6875
-eye_slice,setup_slack_ns,0.073455
-eye_slice,synth_cells,25769
-eye_slice,timed_endpoints,15426
-eye_slice,wire_length_um,137276
+eye_slice,power_mw,86.5365
+eye_slice,setup_slack_ns,0.077224
+eye_slice,synth_cells,25847
+eye_slice,timed_endpoints,15346
+eye_slice,wire_length_um,138253
 eye_slice_stop,bench_ui_per_kcycle,8000
-eye_slice_stop,cell_area_um2,3792.08
+eye_slice_stop,cell_area_um2,3799.9
 eye_slice_stop,core_area_um2,10985.9
 eye_slice_stop,die_area_um2,11275
-eye_slice_stop,eco_nets,37
+eye_slice_stop,eco_nets,36
 eye_slice_stop,excepted_endpoints,0
 eye_slice_stop,exceptions,4
-eye_slice_stop,hold_slack_ns,0.011936
+eye_slice_stop,hold_slack_ns,0.008288
 eye_slice_stop,period_ns,0.941
-eye_slice_stop,power_mw,86.6902
-eye_slice_stop,setup_slack_ns,0.073458
-eye_slice_stop,synth_cells,25783
-eye_slice_stop,timed_endpoints,15432
-eye_slice_stop,wire_length_um,138101
+eye_slice_stop,power_mw,86.5392
+eye_slice_stop,setup_slack_ns,0.077243
+eye_slice_stop,synth_cells,25978
+eye_slice_stop,timed_endpoints,15352
+eye_slice_stop,wire_length_um,139034
 skomer_eye,bench_ui_per_kcycle,8000
 skomer_eye,cell_area_um2,6199.5
 skomer_eye,core_area_um2,126050
