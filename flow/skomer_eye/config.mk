@@ -61,6 +61,11 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_route.tcl
 export GRT_SLEW_MARGIN = 40
 
+# routed repair
+# the repair estimates the nets it changes from placement, which read its first round's setup on the spine's long
+# select nets 36 ps better than their extraction did (+10.7 against -25.1 ps), so it aims that much higher here
+export ECO_SETUP_MARGIN = 40
+
 # floorplan check
 export EXPECTED_TOP_LAYER = M7
 export EXPECTED_SUPPLY_LAYER = M9
