@@ -72,6 +72,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# the edits above leave nets marked for estimation, which stops a repair that comes first with EST-0104,
+# so the extracted parasitics are read again over a fresh estimate
+estimate_parasitics -placement
+read_spef $::env(OBJECTS_DIR)/5_route_before.spef
+
 # the new nets are estimated, and estimates of long wires read low, so the repair aims below the limit
 if {$slew_misses > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
