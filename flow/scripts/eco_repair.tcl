@@ -70,10 +70,11 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
-global_route -start_incremental
 
-# the edits above leave nets marked for estimation, which stops a repair that comes first with EST-0104,
-# so the extracted parasitics are read again over a fresh estimate
+# No incremental global route is started here. With one open, the repair's parasitics came from global routing, and
+# every net of the top lost its detailed wires to simplified ones (one net's 14 shapes became 2), which sign-off's
+# routing check then read as 35,218 markers. The filler removal leaves nets marked for estimation, which stops a
+# repair that comes first with EST-0104, so the extracted parasitics are read again over a fresh estimate.
 estimate_parasitics -placement
 read_spef $::env(OBJECTS_DIR)/5_route_before.spef
 
