@@ -7,11 +7,20 @@ set block [ord::get_db_block]
 
 # extracted parasitics reach the timer's corners only through a written SPEF
 # it is read over a placement estimate, so that the nets that the repair changes are estimated again
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
+# Extraction orders every wire of the database again, which left the routed top's wires with 35,218 markers once the
+# repair saved them, so the routed database is extracted in a session of its own and this one is never extracted
+# before it is saved.
+proc extract {odb name} {
   set spef $::env(OBJECTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set script $::env(OBJECTS_DIR)/$name.tcl
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -exit -no_init -threads $::env(NUM_CORES) $script > $::env(OBJECTS_DIR)/$name.log 2>@1
   estimate_parasitics -placement
   read_spef $spef
 }
@@ -55,7 +64,7 @@ proc report_state {when} {
   return $worst
 }
 
-extract 5_route_before
+extract $::env(RESULTS_DIR)/5_route.odb 5_route_before
 set hold [report_state "before repair"]
 use_mode func
 set slew_misses [sta::max_slew_violation_count]
@@ -71,10 +80,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# No incremental global route is started here. With one open, the repair's parasitics came from global routing, and
-# every net of the top lost its detailed wires to simplified ones (one net's 14 shapes became 2), which sign-off's
-# routing check then read as 35,218 markers. The filler removal leaves nets marked for estimation, which stops a
-# repair that comes first with EST-0104, so the extracted parasitics are read again over a fresh estimate.
+# the filler removal leaves nets marked for estimation, which stops a repair that comes first with EST-0104,
+# so the extracted parasitics are read again over a fresh estimate
 estimate_parasitics -placement
 read_spef $::env(OBJECTS_DIR)/5_route_before.spef
 
@@ -148,7 +155,7 @@ source $::env(PROJECT_DIR)/flow/scripts/eco_metal_route.tcl
 file mkdir $::env(OBJECTS_DIR)/eco_repair_route
 eco_metal_route [dict keys $nets] $::env(OBJECTS_DIR)/eco_repair_route
 
-extract 5_route_after
-report_state "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+extract $::env(RESULTS_DIR)/5_route.odb 5_route_after
+report_state "after repair"
 puts "ECO DONE: $changed cells changed"
