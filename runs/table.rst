@@ -279,3 +279,33 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - 0
      - not recorded
      - Metal-only stop ECO
+   * - slice, mended sweep reads, base
+     - 8a612c3
+     - GDS, sign-off
+     - +77.2 ps
+     - 0
+     - +8.3 ps at FF
+     - 0
+     - 0
+     - 3,800 um2 of cells
+     - Sweep reads among updates
+   * - slice of revision stop, mended sweep reads, metal-only change
+     - 8a612c3
+     - GDS, sign-off
+     - +77.2 ps
+     - 0
+     - +8.3 ps at FF
+     - 0
+     - 0 after 1 round, 36 nets
+     - 3,800 um2 of cells
+     - Sweep reads among updates
+   * - top, mended sweep reads, routed before the repair
+     - 8a612c3
+     - detailed route
+     - -54.6 ps in the flow
+     - not recorded
+     - -12.3 ps in the flow
+     - 0
+     - 0
+     - not recorded
+     - Sweep reads among updates

@@ -1,0 +1,112 @@
+Sweep reads among updates
+=========================
+
+Each bank of the slice has one read port and one write port on its two
+register files. An update reads its word in u1 and writes it back from the
+result register three cycles later, and a sweep read used the same read port.
+Three faults followed at the slice's own ports. A sweep read in the cycle of an
+update took the read address and the macro, so the update merged into the word
+that the sweep read and was written into the sweep's macro. The zero behind a
+clearing read was written in the cycle after the read, where it could meet an
+update's write, and the write port then took the cleared word and dropped the
+update. A read in the cycle after a clearing read of the same word met the
+zero's write on its own read edge, and the register file gave its unknown word.
+The top never shows any of them, since it reads only after its 32-cycle drain
+and reads each step once.
+
+The update now always holds the read port, and a sweep read in that cycle is
+refused with no ``swp_valid`` and no clear. Every window updates all four banks
+in the same cycle, so the refused read is exactly the one in slice port cycle
+*t* + 8 of a window in cycle *t*. A clearing read travels the update pipeline
+and writes its zero from the result stage, in the write slot of its own read
+slot, which no update holds. Reads and updates behind it take the zero by the
+forwarding path, which sweep reads now use as updates do, so a read sees a
+window's counts from *t* + 9 on. The write enables keep the shape that revision
+``stop``'s patch and change script gate, and the change script still finds two
+enable gates on ``result_valid`` in each bank.
+
+The slice's port bench now runs in sign-off as an extra bench of the slice.
+Its directed runs give the faulty counts on the previous ``bank_update`` and
+pass on the new one:
+
+==========================  ===============================  ==========
+Run                         Previous ``bank_update``         Mended
+==========================  ===============================  ==========
+``random``                  pass                             pass
+``sweep_meets_update``      21 errors, level 64 bin 0 at 6   pass
+``clear_reread``            7 errors, unknown word in r + 1  pass
+``sweep_traffic``           2,152 errors                     pass
+==========================  ===============================  ==========
+
+With the extra bench, sign-off catches all 30 drawn mutants and all 20 in
+control logic at the slice of both revisions, where the top's bench alone left
+two survivors. The top's elaboration stops at a ``TAPS`` other than the slices'
+4, which ``make taps-check`` checks at 5, 6 and 8 and which the top without the
+check fails.
+
+The layouts were built again from an empty ``build/`` stage by stage on eight
+threads, with the flow of release 1.1. The routed repair now repairs hold in
+each mode with that mode's constraints. It had read both modes but repaired
+with the shift mode's constraints, in which every scan flop takes its scan
+input, so the functional hold path from the packer into the readout buffer
+was never in its view.
+
+Slice sign-off
+--------------
+
+================================  ======================  ======================
+Figure                            Earlier 1.1 build       This build
+================================  ======================  ======================
+setup, SS, TT, FF                 +73.5, +282.3, +324.8   +77.2, +289.7, +330.4
+hold, SS, TT, FF                  +31.7, +20.4, +11.8     +20.7, +15.1, +8.3
+chains                            1,632 and 1,625         1,622 and 1,615
+stop: nets routed again           37, 1 blocking          36, none blocking
+stop: spares used                 20                      20
+================================  ======================  ======================
+
+The base slice gives ``SIGNOFF PASS eye_slice: 28 passed`` and passes the
+release bars on 29. Revision ``stop`` gives ``SIGNOFF PASS eye_slice_stop: 29
+passed`` and passes the release bars on 30. Its change script still found two
+enable gates on ``result_valid`` in each bank:
+
+::
+
+    eco: slice spares used 20, nets rewired 36, cells added, removed, moved or resized 0
+    eco route: 36 changed nets, 0 blocking nets routed again, 0 violations, 29406 nets held, 346 s
+
+Top
+---
+
+The top routed with no violation left by the detailed router, and extraction
+then read setup at -54.6 ps in mode ``func`` on the spine's select nets into
+``cutter[7]``, where the launching flop's clock arrives 79 ps after the
+capturing one's, and hold at -12.3 ps on the readout buffer's slots:
+
+::
+
+    eco: func mode before repair, setup -54.6 ps, hold -12.3 ps, 0 slew misses
+
+Three rounds of the routed repair then read -25.1, +27.6 and +38.7 ps of setup.
+Sign-off of that top passed ``slack``, ``clocks``, ``electrical`` and, once
+three wire ends of 3 nm that the GDS writer dropped were taken out in the final
+stage, ``lvs``. It failed ``routing``:
+
+::
+
+    FAIL  routing      5 of 20 items passed, 836 s
+            fail rules/Min_Area/M2: 23546 in ...
+            fail rules/Corner_Spacing/M3: 4494 in ...
+
+A ``check_drc`` window of 15 by 10 um read one marker on the routed database
+before the repair and 13,259 after its first round. Between the two, 44,979 of
+44,992 nets had changed wires, net ``_01_`` from 14 shapes to 2, while revision
+``stop``'s change, which routes its nets the same way, changed 19. Taking the
+incremental global route out of the repair changed nothing (13,260 markers).
+Extracting the routed database, with nothing else done, gave the same 13,259
+markers, since extraction orders every wire again. The repair extracted in its
+own session and then saved the database. The slices' repair found nothing to
+repair and left without saving, and the final stage saves before it extracts.
+So the setup figures of the three rounds were read on reordered wires and do
+not stand. The repair now extracts the saved database in a session of its own,
+saves the repaired database before extracting it, and runs again from the
+routed top before the repair.
