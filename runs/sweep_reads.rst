@@ -110,3 +110,25 @@ So the setup figures of the three rounds were read on reordered wires and do
 not stand. The repair now extracts the saved database in a session of its own,
 saves the repaired database before extracting it, and runs again from the
 routed top before the repair.
+
+The first round of the mended repair, on the same routed top:
+
+::
+
+    eco: func mode before repair, setup -54.6 ps, hold -12.3 ps, 0 slew misses
+    eco route: 331 changed nets, 2 blocking nets routed again, 0 violations, 44785 nets held
+    eco: func mode after repair, setup -4.8 ps, hold 2.1 ps, 2 slew misses
+
+=============================  ======================  ======================
+Repaired top, first round      Extracted in session    Extracted apart
+=============================  ======================  ======================
+nets with changed wires        44,979 of 44,992        168, and 128 new
+markers in the check window    13,259                  1, as before the repair
+setup in mode ``func``         -25.1 ps                -4.8 ps
+hold between registers         +1.9 ps                 +2.1 ps
+=============================  ======================  ======================
+
+The two slew misses are the inputs of the filter's select inverter and its
+clone, which the setup repair made and which a second round repairs. The top is
+signed off only after that round.
+
