@@ -128,7 +128,8 @@ setup in mode ``func``         -25.1 ps                -4.8 ps
 hold between registers         +1.9 ps                 +2.1 ps
 =============================  ======================  ======================
 
-The two slew misses are the inputs of the filter's select inverter and its
-clone, which the setup repair made and which a second round repairs. The top is
-signed off only after that round.
+In the earlier rounds the two slew misses of this kind were the inputs of
+``samples/_1851_`` and of the clone that the setup repair made of it, which the
+next round's slew repair mended. Which pins miss in this round was not read. A
+second round and the top's sign-off remain.
 
