@@ -128,8 +128,21 @@ setup in mode ``func``         -25.1 ps                -4.8 ps
 hold between registers         +1.9 ps                 +2.1 ps
 =============================  ======================  ======================
 
-In the earlier rounds the two slew misses of this kind were the inputs of
-``samples/_1851_`` and of the clone that the setup repair made of it, which the
-next round's slew repair mended. Which pins miss in this round was not read. A
-second round and the top's sign-off remain.
+Sign-off's checks that the earlier top had failed or passed on reordered
+wires, run alone on the finished top of this round (``--only``, no verdict),
+agree with the flow:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 142 s
+            fail slew/func/SS: 2 pins over; worst clone16740/A 0.3356 ns (at most 0.32), samples/_1851_/A 0.3344 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 143 s
+            fail setup/func/SS: -0.004837 ns (at least 0), samples/cut_start[78]$_DFF_P_/QN to cutter[7].cut/win_data[84]$_DFF_P_/D; 2 of 15076 endpoints miss, by 0.009223 ns in all
+    PASS  lvs          7 of 7 items passed, 248 s
+    PASS  routing      6 of 6 items passed, 284 s
+    PASS  clocks       16 of 16 items passed, 436 s
+
+The two slew misses are the input of ``samples/_1851_`` and of the clone that
+the setup repair made of it, which share one net. A second round repairs their
+slew first and then setup, and the top's full sign-off follows it.
 
