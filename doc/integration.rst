@@ -131,9 +131,9 @@ Pass-through latency
 ``smp_in_valid`` of exactly 4 cycles of ``clk`` earlier, pin to pin. The latency
 is the same for every word and in every control state. The specification allows
 at most 5 cycles and requires it constant, because the acquisition memory's
-trigger alignment depends on it. ``smp_out_valid`` is 0 while the core is in
-reset and for the 4 cycles after it, as the interface document states under
-Pass-through.
+trigger alignment depends on it. ``smp_out_valid`` is 0 from the port cycle
+after the one in which ``rst_n`` falls, while the core is in reset and for the
+4 cycles after it, as the interface document states under Pass-through.
 
 Supplies and static drop
 ------------------------

@@ -281,7 +281,8 @@ With both resets together, each side follows its own reset and the frame is
 simply dropped.
 
 A beat is not offered while the link side is in reset, and ``smp_out_valid`` is
-0 while the core is in reset. No input is accepted in either case.
+0 from the port cycle after the one in which ``rst_n`` falls, as Pass-through
+states. No input is accepted in either case.
 
 Slice ports
 -----------
