@@ -18,6 +18,18 @@ define flow_script
 	grep -q '^$(5)' $(6)/$(3).log
 endef
 
+# repair rounds on the routed database, each a session of its own on what the round before saved
+# a round's setup repair can leave a slew miss that only the next round's extraction shows, so rounds go on
+# until one finds nothing to repair, at most ECO_ROUNDS
+ECO_ROUNDS ?= 3
+define eco_rounds
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$$round || exit 1; \
+	  grep -q '^ECO DONE' $(2)/eco_repair_$$round.log || exit 1; \
+	  if grep -q '^ECO DONE: nothing' $(2)/eco_repair_$$round.log; then break; fi; \
+	done
+endef
+
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-abstract slice-cts slice-grt slice-route slice-eco slice-final
 .PHONY: top-synth top-floorplan top-global-place top-place top-check top-cts top-grt top-route top-eco top-final
 .PHONY: early ci clean-slice clean-top pictures slice-views signoff spares-report cell-makeup
@@ -50,7 +62,7 @@ slice-eco: slice-route
 	$(MAKE) $(SLICE_RESULTS)/eco_repair.done
 
 $(SLICE_RESULTS)/eco_repair.done: $(SLICE_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl
-	$(call flow_script,$(SLICE_FLOW),flow/scripts/eco_repair.tcl,eco_repair,,ECO DONE,$(SLICE_LOGS))
+	$(call eco_rounds,$(SLICE_FLOW),$(SLICE_LOGS))
 	touch $@
 
 slice-final: slice-eco
@@ -101,7 +113,7 @@ top-eco: top-route
 	$(MAKE) $(TOP_RESULTS)/eco_repair.done
 
 $(TOP_RESULTS)/eco_repair.done: $(TOP_RESULTS)/5_route.odb flow/scripts/eco_repair.tcl
-	$(call flow_script,$(TOP_FLOW),flow/scripts/eco_repair.tcl,eco_repair,,ECO DONE,$(TOP_LOGS))
+	$(call eco_rounds,$(TOP_FLOW),$(TOP_LOGS))
 	touch $@
 
 top-final: top-eco
