@@ -22,6 +22,18 @@ proc eco_inverted {pattern} {
   return $net
 }
 
+# a spare BUFx4 beside a net's driver takes over the pins that the change adds far away
+# these branches run 130 to 290 um along the spine, and from a flop or a two-input gate they reached 0.59 ns of slew at SS
+proc eco_drive {net pins name at} {
+  set buffer [eco_spare BUFx4 $at]
+  eco_connect $buffer A $net
+  set output [eco_output $buffer Y $name]
+  foreach iterm $pins {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+  }
+  return $output
+}
+
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "eye_slice"} {
@@ -56,11 +68,13 @@ foreach {first second} {0 1 2 3 4 5 6 7} {
   lappend pair_gates $gate
 }
 set halves {}
+set half_gates {}
 foreach {first second} $pairs {west_gate east_gate} $pair_gates name {west east} {
   set gate [eco_spare NAND2x* [eco_middle [list $west_gate $east_gate]]]
   eco_connect $gate A $first
   eco_connect $gate B $second
   lappend halves [eco_output $gate Y saturated_$name]
+  lappend half_gates $gate
 }
 set none [eco_spare NOR2x* $stop_hold]
 eco_connect $none A [lindex $halves 0]
@@ -97,9 +111,11 @@ eco_connect $next B [eco_output $held Y stop_held_n]
 eco_connect $stop_hold D [eco_output $next Y stop_next]
 
 # the stop net to the slices, an inverter for each half of the row
+set stop_drivers {}
 foreach name {west east} group [list [lrange $stops 0 3] [lrange $stops 4 7]] {
   set driver [eco_spare INVx2 [eco_middle $group]]
   eco_connect $driver A $hold_n
+  lappend stop_drivers $driver
   set net [eco_output $driver Y stop_$name]
   foreach pin $group {
     eco_connect [$pin getInst] ctl_stop $net
@@ -125,6 +141,25 @@ eco_connect $header_gate A [eco_output $loaded Y header_saturated]
 eco_connect $header_gate B $base_input
 eco_connect $header D [eco_output $header_gate Y header_saturated_next]
 lappend eco_endpoints [$header findITerm D]
+
+# buffers for the long branches, the two halves' gates first, so that each takes the spare buffer beside it
+foreach half $halves driver $half_gates pin {A B} name {west east} {
+  eco_drive $half [list [$none findITerm $pin]] saturated_${name}_far $driver
+}
+eco_drive $reset_net [eco_loads $reset_net] stop_reset_far $reset_tap
+foreach pattern {{decode/state\\\[0\\\]*} {decode/sweep_clear*}} name {stop_clearing_far stop_sweep_clear_far} {
+  set flop [eco_find $pattern]
+  set net [[$flop findITerm QN] getNet]
+  set far {}
+  foreach iterm [eco_loads $net] {
+    if {[lsearch -exact $::eco_used [$iterm getInst]] >= 0} {
+      lappend far $iterm
+    }
+  }
+  eco_drive $net $far $name $flop
+}
+eco_drive $hold_n [list [[lindex $stop_drivers 0] findITerm A]] stop_hold_west $stop_hold
+eco_drive $hold_n [list [[lindex $stop_drivers 1] findITerm A] [$started findITerm B]] stop_hold_east $stop_hold
 
 # both legs of the stop path before routing, each with half a cycle at the slice boundary
 eco_timing
