@@ -280,10 +280,13 @@ revision's do.
    :file: spares_eye_slice.csv
    :header-rows: 1
 
-The top's table follows when the top of revision ``stop`` is built. Its
-clusters stand in the spine 7 um below each slice's control pins, in the west
-strip beside the input port registers, and in the east strip by the packer and
-by the link's output registers.
+The top's clusters stand in the spine 7 um below each slice's control pins,
+in the west strip beside the input port registers, and in the east strip by
+the packer and by the link's output registers.
+
+.. csv-table:: Spare clusters of the top
+   :file: spares_skomer_eye.csv
+   :header-rows: 1
 
 Measured results
 ----------------
