@@ -27,31 +27,31 @@ eye_slice_stop,synth_cells,25978
 eye_slice_stop,timed_endpoints,15352
 eye_slice_stop,wire_length_um,139034
 skomer_eye,bench_ui_per_kcycle,8000
-skomer_eye,cell_area_um2,6199.5
+skomer_eye,cell_area_um2,6208.35
 skomer_eye,core_area_um2,126050
 skomer_eye,die_area_um2,127000
 skomer_eye,excepted_endpoints,328
 skomer_eye,exceptions,12
-skomer_eye,hold_slack_ns,0.002658
+skomer_eye,hold_slack_ns,0.001366
 skomer_eye,max_delays_ns,12.941
 skomer_eye,period_ns,0.941
-skomer_eye,power_mw,719.757
-skomer_eye,setup_slack_ns,0.023749
+skomer_eye,power_mw,719.151
+skomer_eye,setup_slack_ns,0.027219
 skomer_eye,synth_cells,38238
-skomer_eye,timed_endpoints,30930
-skomer_eye,wire_length_um,509911
+skomer_eye,timed_endpoints,30974
+skomer_eye,wire_length_um,508643
 skomer_eye_stop,bench_ui_per_kcycle,8000
-skomer_eye_stop,cell_area_um2,6202.65
+skomer_eye_stop,cell_area_um2,6208.35
 skomer_eye_stop,core_area_um2,126050
 skomer_eye_stop,die_area_um2,127000
-skomer_eye_stop,eco_cells,30
+skomer_eye_stop,eco_nets,41
 skomer_eye_stop,excepted_endpoints,328
 skomer_eye_stop,exceptions,12
-skomer_eye_stop,hold_slack_ns,0.002524
+skomer_eye_stop,hold_slack_ns,0.001427
 skomer_eye_stop,max_delays_ns,12.941
 skomer_eye_stop,period_ns,0.941
-skomer_eye_stop,power_mw,719.91
-skomer_eye_stop,setup_slack_ns,0.019122
+skomer_eye_stop,power_mw,719.184
+skomer_eye_stop,setup_slack_ns,0.019158
 skomer_eye_stop,synth_cells,36777
-skomer_eye_stop,timed_endpoints,30950
-skomer_eye_stop,wire_length_um,512250
+skomer_eye_stop,timed_endpoints,30992
+skomer_eye_stop,wire_length_um,510959

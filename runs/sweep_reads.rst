@@ -143,6 +143,75 @@ agree with the flow:
     PASS  clocks       16 of 16 items passed, 436 s
 
 The two slew misses are the input of ``samples/_1851_`` and of the clone that
-the setup repair made of it, which share one net. A second round repairs their
-slew first and then setup, and the top's full sign-off follows it.
+the setup repair made of it, which share one net. The setup repair had cloned
+the inverter onto the net of a ``BUFx3``, and the clone's input took that net's
+rising slew over the limit. The repair now runs in rounds, each a session of
+its own on the database that the round before saved, until a round finds
+nothing to repair. The second round repaired slew at its 20% margin, which
+found 12 nets and inserted 8 buffers, and the faster select net also took
+setup above zero, so no setup repair followed. Three blocking nets, one of
+them a clock leaf, were routed again with the 16 changed ones. The third round
+found nothing:
 
+::
+
+    eco: func mode before repair, setup -4.8 ps, hold 2.1 ps, 2 slew misses
+    eco route: round 2, 19 nets routed in 274 s, 0 violations, 0 pins without access
+    eco: func mode after repair, setup 27.2 ps, hold 1.6 ps, 0 slew misses
+    ECO DONE: nothing to repair
+
+The second round ran on eight threads and the first on ten.
+
+============================  ===================  ===================
+Top, base revision            After round 1        After round 2
+============================  ===================  ===================
+setup at SS, sign-off         -4.8 ps              +27.2 ps
+hold at FF, sign-off          +1.9 ps              +1.4 ps
+slew misses, sign-off         2                    0
+============================  ===================  ===================
+
+The finished top gives ``SIGNOFF PASS skomer_eye: 29 passed``. Its worst
+setup path is still the select net from ``samples/cut_start[78]`` into
+``cutter[7]``, and its worst hold path is a scan input in the crossing
+histogram at FF, which flat timing reads the same.
+
+
+Revision stop at the top
+------------------------
+
+The top's change ran on this base with the script of release 1.1. It used 19
+spares and rewired 40 nets, which routed with 45,111 nets held and one
+blocking net released. Sign-off then failed ``electrical`` on 18 pins at SS,
+all on branches that the change adds along the spine:
+
+::
+
+    fail slew/func/SS: 18 pins over; worst spare_slice3_0/B 0.594 ns (at most 0.32), spare_slice6_3/B 0.5626 ns (at most 0.32)
+
+The stop register sits in the cluster under ``slice3``, at 227 um, but the
+decoder's two tapped flops stand at 71 um, the east half's NAND at 402 um and
+the reset tap at 418 um, and the stop register itself drives both rows'
+inverters and the header's gate across 290 um. Each of those branches hung on
+a flop's output, a ``NAND2x2`` or a ``BUFx2``. Placement estimates read
+them well inside the limit, so the change script never saw them. The script
+now puts a spare ``BUFx4`` beside each such driver to take over its far pins,
+seven in all, each from the cluster nearest the driver. The change then used
+26 spares and rewired 48 nets, and the route released two blocking nets:
+
+::
+
+    eco route: 48 changed nets, 2 blocking nets routed again, 0 violations, 45109 nets held, 1293 s
+    eco: spare_slice3_flop21/D                              setup   75.3 ps, hold  135.1 ps
+
+============================  ===================  ===================
+Top, revision stop            First change         Buffered change
+============================  ===================  ===================
+spares used                   19                   26
+nets rewired                  40                   48
+blocking nets routed again    1                    2
+stop register D setup, flow   +19.2 ps             +75.3 ps
+slew misses, sign-off         18                   not read
+============================  ===================  ===================
+
+The machine stopped while sign-off read the buffered change, and the build
+went with it. Its verdict comes from the build from empty that follows.

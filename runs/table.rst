@@ -309,3 +309,43 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - 0
      - not recorded
      - Sweep reads among updates
+   * - top, mended sweep reads, first round of the mended routed repair
+     - d42f320
+     - GDS, sign-off of lvs, routing, slack, electrical and clocks
+     - -4.8 ps
+     - -9.2 ps
+     - +1.9 ps at FF
+     - 0
+     - 0
+     - not recorded
+     - Sweep reads among updates
+   * - top, mended sweep reads, second and third rounds
+     - 459fd7c
+     - GDS, sign-off
+     - +27.2 ps
+     - 0
+     - +1.4 ps at FF
+     - 0
+     - 0
+     - 6,208 um2 of cells
+     - Sweep reads among updates
+   * - top of revision stop, mended sweep reads, metal-only change
+     - 459fd7c
+     - GDS, sign-off, failed on slew
+     - +19.2 ps
+     - 0
+     - +1.4 ps at FF
+     - 0
+     - 0 after 2 rounds, 41 nets
+     - 6,208 um2 of cells
+     - Sweep reads among updates
+   * - top of revision stop, change buffered from spares
+     - ffce055
+     - GDS, sign-off cut off by the machine's stop
+     - +16.8 ps in the flow
+     - not read
+     - +1.7 ps in the flow
+     - 0
+     - 0 after routing, 48 nets
+     - not read
+     - Sweep reads among updates
