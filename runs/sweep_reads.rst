@@ -210,8 +210,58 @@ spares used                   19                   26
 nets rewired                  40                   48
 blocking nets routed again    1                    2
 stop register D setup, flow   +19.2 ps             +75.3 ps
-slew misses, sign-off         18                   not read
+slew misses, sign-off         18                   3
 ============================  ===================  ===================
 
 The machine stopped while sign-off read the buffered change, and the build
 went with it. Its verdict comes from the build from empty that follows.
+
+
+Build from empty
+----------------
+
+Every layout was then built again from an empty ``build/`` at commit c6d8ff0
+on eight threads, with the routed repair running its rounds in one step. The
+top's first round now ran on eight threads where the earlier one ran on ten,
+and it read the same figures, 331 nets routed and setup -4.8 ps with two slew
+misses. The second round mended both and the third found nothing:
+
+::
+
+    eco: func mode after repair, setup 27.2 ps, hold 1.6 ps, 0 slew misses
+    ECO DONE: 8 cells changed
+    ECO DONE: nothing to repair
+
+The buffered change of the top used its 26 spares and 48 nets again, and
+sign-off of the four layouts gave these verdicts. The top of revision
+``stop`` failed ``electrical``, and its ``drc`` had not ended when this record
+was written:
+
+::
+
+    SIGNOFF PASS eye_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS eye_slice_stop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS skomer_eye: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  electrical   7 of 13 items passed, 265 s
+
+The top of revision ``stop`` still misses the slew limit, now on three pins
+where the first change missed on 18:
+
+::
+
+    fail slew/func/SS: 3 pins over; worst spare_slice4_3/A 0.4459 ns (at most 0.32), spare_slice3_5/B 0.3659 ns (at most 0.32)
+
+==========================  ==============  ===================  ==========
+Net                         Driver at       Far load at          Slew, SS
+==========================  ==============  ===================  ==========
+``stop_reset_far``          466.7 um        284.4 um             0.446 ns
+``saturated_east_far``      409.6 um        226.8 um             0.366 ns
+``stop_clearing_far``       55.8 um         225.0 um             0.343 ns
+==========================  ==============  ===================  ==========
+
+Each is a net that the buffered change gives to a spare ``BUFx4`` beside the
+old driver, so the buffer now drives the whole run along the spine, 170 to
+180 um of wire, which the weaker driver drove before. The table's slews are
+those at the far end of that wire. The mend is a second spare buffer half-way along each of those three nets, in the cluster
+under ``slice5`` for the two eastern ones and under ``slice1`` for the
+clearing tap, or a higher routing layer for them. It has not been built.

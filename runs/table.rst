@@ -349,3 +349,23 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - 0 after routing, 48 nets
      - not read
      - Sweep reads among updates
+   * - top, build from empty, three repair rounds
+     - c6d8ff0
+     - GDS, sign-off
+     - +27.2 ps
+     - 0
+     - +1.4 ps at FF
+     - 0
+     - 0
+     - 6,208 um2 of cells
+     - Sweep reads among updates
+   * - top of revision stop, buffered change, build from empty
+     - c6d8ff0
+     - GDS, sign-off, failed on slew
+     - +16.8 ps
+     - 0
+     - +1.5 ps at FF
+     - 0
+     - not read
+     - 6,208 um2 of cells
+     - Sweep reads among updates
