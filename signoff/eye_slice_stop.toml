@@ -24,4 +24,4 @@ max = 150
 [[extra_bench]]
 top = "eye_slice_tb"
 files = ["build/stop/tb_unit/eye_slice_tb.sv"]
-plusargs = ["+test=random", "+test=sweep_meets_update", "+test=clear_reread", "+test=sweep_traffic"]
+plusargs = ["+test=random", "+test=sweep_meets_update", "+test=clear_reread", "+test=sweep_traffic", "+test=stop_reads"]

@@ -659,7 +659,15 @@
      logic [1:0][63:0] read_data;
 --- a/tb_unit/eye_slice_tb.sv
 +++ b/tb_unit/eye_slice_tb.sv
-@@ -21,8 +21,10 @@
+@@ -7,6 +7,7 @@
+     localparam int LATENCY = 4;
+     localparam int REFUSED_AFTER = 8;
+     localparam int LEVEL_30_SAMPLE = -272;
++    localparam int LEVEL_15_SAMPLE = -392;
+     localparam int CYCLES = 40000;
+ 
+     logic               clk = 1'b0;
+@@ -21,8 +22,10 @@
      logic [9:0]         ctl_swp_addr = '0;
      logic               ctl_swp_clear = 1'b0;
      logic [9:0]         ctl_offset = '0;
@@ -670,3 +678,66 @@
      logic               test_mode = 1'b0;
      logic               scan_en = 1'b0;
      logic [1:0]         scan_in = '0;
+@@ -177,7 +180,8 @@
+         last_levels = levels;
+         offered_in[now] = 1'b1;
+         windows_offered++;
+-        if (now >= counted_from) begin
++        // a window offered under the stop is never counted, and each test raises the stop well ahead of its windows
++        if (now >= counted_from && !ctl_stop) begin
+             pending_cycle.push_back(now);
+             pending_phase.push_back(phase);
+             pending_levels.push_back(levels);
+@@ -556,6 +560,42 @@
+         sweep(1'b0);
+     endtask
+ 
++    // A window that the stop holds back is never counted, so no answered
++    // read of its word may see it, plain or clearing, in any cycle after it.
++    task automatic test_stop_reads();
++        int window_at;
++
++        for (int clearing = 0; clearing < 2; clearing++) begin
++            for (int d = REFUSED_AFTER - 1; d <= REFUSED_AFTER + 7; d++) begin
++                ctl_stop = 1'b0;
++                pulse_clear();
++                wait_zeroed();
++                for (int n = 0; n < 3; n++) begin
++                    flat_window(LEVEL_15_SAMPLE, 4);
++                end
++                idle(40);
++                ctl_stop = 1'b1;
++                idle(30);
++                window_at = now;
++                flat_window(LEVEL_15_SAMPLE, 4);
++                idle(d - 1);
++                read_step(123, 1'(clearing));
++                idle(LATENCY + 1);
++                if (d == REFUSED_AFTER) begin
++                    if (answered_in[window_at + d + LATENCY]) begin
++                        fail($sformatf("read in t + %0d answered", d));
++                    end
++                end
++                else begin
++                    check_count($sformatf("%s of step 123 in t + %0d under the stop, bin 4",
++                                          clearing ? "clearing read" : "read", d), window_at + d, 0, 3);
++                end
++            end
++        end
++        ctl_stop = 1'b0;
++        sweep(1'b0);
++    endtask
++
+     initial begin
+         int limit;
+         void'($value$plusargs("test=%s", test_name));
+@@ -588,6 +628,9 @@
+         else if (test_name == "sweep_traffic") begin
+             test_sweep_traffic();
+         end
++        else if (test_name == "stop_reads") begin
++            test_stop_reads();
++        end
+         else begin
+             fail($sformatf("unknown test %s", test_name));
+         end

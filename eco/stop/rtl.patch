@@ -10,7 +10,21 @@
      output logic [1:0]       read_enable,
      output logic [6:0]       read_address,
      input  logic [1:0][63:0] read_data,
-@@ -62,12 +65,8 @@
+@@ -50,6 +53,7 @@
+     logic        take_result;
+     logic        take_delay1;
+     logic        take_delay2;
++    logic        use_result;
+     logic [63:0] read_word;
+ 
+     logic [63:0] base;
+@@ -57,17 +61,14 @@
+     logic [3:0]  full;
+ 
+     logic        result_valid;
++    logic        result_written;
+     logic [1:0]  clear_write;
+     logic        result_macro;
      logic [6:0]  result_word;
      logic [3:0]  result_lane_hit;
      logic [63:0] result_data;
@@ -23,7 +37,56 @@
  
      logic        delay1_valid;
      logic        delay1_macro;
-@@ -200,13 +199,16 @@
+@@ -126,8 +127,12 @@
+     // Those writes are in u3, the result register and the first copy now, so
+     // they are compared here and the newest match is registered. A clearing
+     // read's zero travels as such a write, so later reads see it.
++    // Only writes that the stop lets through are forwarded. Whether the write
++    // now in u3 is let through is known only when it reaches the result
++    // register, so its match is registered apart and judged in u3.
++    assign result_written = (result_valid && !stop) || |clear_write;
+     assign match_u3 = (u3_valid || u3_clear) && u3_macro == u2_macro && u3_word == u2_word;
+-    assign match_result = (result_valid || |clear_write) && result_macro == u2_macro && result_word == u2_word;
++    assign match_result = result_written && result_macro == u2_macro && result_word == u2_word;
+     assign match_delay1 = delay1_valid && delay1_macro == u2_macro && delay1_word == u2_word;
+ 
+     always_ff @(posedge clk) begin
+@@ -148,17 +153,18 @@
+         u3_word <= u2_word;
+         u3_lane_hit <= 4'b0001 << u2_lane;
+         take_result <= match_u3;
+-        take_delay1 <= !match_u3 && match_result;
+-        take_delay2 <= !match_u3 && !match_result && match_delay1;
+-        take_read <= !match_u3 && !match_result && !match_delay1;
++        take_delay1 <= match_result;
++        take_delay2 <= !match_result && match_delay1;
++        take_read <= !match_result && !match_delay1;
+         read_word <= read_data[u2_macro];
+     end
+ 
+     // u3 merge, increment and saturate
+-    assign base = ({64{take_read}} & read_word)
+-                | ({64{take_result}} & result_data)
+-                | ({64{take_delay1}} & delay1_data)
+-                | ({64{take_delay2}} & delay2_data);
++    assign use_result = take_result && result_written;
++    assign base = ({64{use_result}} & result_data)
++                | ({64{take_delay1 && !use_result}} & delay1_data)
++                | ({64{take_delay2 && !use_result}} & delay2_data)
++                | ({64{take_read && !use_result}} & read_word);
+ 
+     assign sweep_data = base;
+ 
+@@ -184,7 +190,7 @@
+             result_valid <= u3_valid;
+             clear_write[0] <= u3_clear && !u3_macro;
+             clear_write[1] <= u3_clear && u3_macro;
+-            delay1_valid <= result_valid || |clear_write;
++            delay1_valid <= result_written;
+         end
+     end
+ 
+@@ -200,13 +206,16 @@
          delay2_data <= delay1_data;
      end
  

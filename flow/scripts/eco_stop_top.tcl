@@ -31,8 +31,10 @@ proc eco_drive {net pins name at} {
   foreach iterm $pins {
     eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
   }
+  lappend ::eco_drives [list $buffer $output $pins $name]
   return $output
 }
+set ::eco_drives {}
 
 set slices {}
 foreach inst [$block getInsts] {
@@ -160,6 +162,30 @@ foreach pattern {{decode/state\\\[0\\\]*} {decode/sweep_clear*}} name {stop_clea
 }
 eco_drive $hold_n [list [[lindex $stop_drivers 0] findITerm A]] stop_hold_west $stop_hold
 eco_drive $hold_n [list [[lindex $stop_drivers 1] findITerm A] [$started findITerm B]] stop_hold_east $stop_hold
+
+# a pin more than 150 um from its branch's buffer takes a second buffer half-way
+# three branches of 170 to 180 um from one BUFx4 read 0.34 to 0.45 ns of slew at SS, and the spine has one BUFx4 left
+foreach drive $::eco_drives {
+  lassign $drive buffer net pins name
+  lassign [eco_point $buffer] buffer_x buffer_y
+  set far {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 150 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set middle [eco_middle [list $buffer [eco_middle $far]]]
+  if {[catch {eco_spare BUFx4 $middle} repeater]} {
+    set repeater [eco_spare BUFx2 $middle]
+  }
+  eco_connect $repeater A $net
+  set output [eco_output $repeater Y ${name}_half]
+  foreach iterm $far {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+  }
+}
 
 # both legs of the stop path before routing, each with half a cycle at the slice boundary
 eco_timing
