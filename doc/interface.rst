@@ -377,7 +377,9 @@ base phase, the bank, the macro or the lane, so a phase step changes nothing.
 While the stop holds, the control states, the commands, the dispatch and the
 header's counts behave as in the base revision. UI records are dispatched and
 counted and the update pipeline runs, but nothing that it computes is written,
-so the counters keep the eye as it stood after the writes of *c* + 2. The stop
+so the counters keep the eye as it stood after the writes of *c* + 2. A sweep
+read returns the counters as written, so it never sees an update that the stop
+holds back, in any cycle after that update's window. The stop
 holds back only the update writes of the four banks of each slice. The zeroing
 after ``rst_n`` and after a clear, and the zero written behind each read of a
 sweep with clear, are written as in the base revision.

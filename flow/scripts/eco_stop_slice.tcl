@@ -165,10 +165,27 @@ proc functional_loads {net} {
   return $loads
 }
 
+# scan inputs that a net reaches through buffers
+proc scan_pins_behind {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend pins $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set pins [concat $pins [scan_pins_behind [eco_loads [[$inst findITerm Y] getNet]]]]
+    }
+  }
+  return $pins
+}
+
 # a two-input gate from the spares amid a flop output's loads, which its output takes
+# a scan input behind the buffers that the gate takes moves to the flop's output, so that no chain runs through the gate
+set scan_moved {}
 proc gate_loads {pattern flop a b name} {
   set net [[$flop findITerm QN] getNet]
   set loads [functional_loads $net]
+  set scan [scan_pins_behind $loads]
   set gate [eco_spare $pattern [eco_middle $loads]]
   if {[string match AO22* [[$gate getMaster] getName]]} {
     foreach pin {A1 A2} { eco_connect $gate $pin $a }
@@ -180,6 +197,10 @@ proc gate_loads {pattern flop a b name} {
   set output [eco_output $gate Y $name]
   foreach iterm $loads {
     eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+  }
+  foreach iterm $scan {
+    eco_connect [$iterm getInst] SI $net
+    lappend ::scan_moved $iterm
   }
   return $output
 }
@@ -282,6 +303,20 @@ lappend eco_endpoints [$upd_saturated findITerm D]
 # the new paths before routing, with placement estimates, and their hold mended by spare buffers
 eco_timing
 eco_hold
+
+# the moved scan inputs lost their buffers, so their hold is judged and mended here whatever the path's start
+set count 0
+foreach iterm $scan_moved {
+  lassign [eco_min_path $iterm] slack start
+  puts "eco: hold at [$iterm getName] [format %.1f $slack] ps from $start, scan input on the flop's output"
+  while {$slack < $env(HOLD_SLACK_MARGIN) && $count < 20} {
+    eco_buffer BUFx2 [$iterm getNet] [list $iterm] eco_scan_hold_$count 40
+    incr count
+    estimate_parasitics -placement
+    set slack [lindex [eco_min_path $iterm] 0]
+    puts "eco: hold at [$iterm getName] [format %.1f $slack] ps with a spare buffer more"
+  }
+}
 report_checks -from [get_ports ctl_stop] -digits 1
 report_checks -from [get_ports ctl_stop] -path_delay min -digits 1
 report_checks -through [get_nets stop_write_next] -digits 1
