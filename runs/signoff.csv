@@ -16,16 +16,16 @@ eye_slice_stop,bench_ui_per_kcycle,8000
 eye_slice_stop,cell_area_um2,3799.9
 eye_slice_stop,core_area_um2,10985.9
 eye_slice_stop,die_area_um2,11275
-eye_slice_stop,eco_nets,36
+eye_slice_stop,eco_nets,102
 eye_slice_stop,excepted_endpoints,0
 eye_slice_stop,exceptions,4
-eye_slice_stop,hold_slack_ns,0.008288
+eye_slice_stop,hold_slack_ns,0.007977
 eye_slice_stop,period_ns,0.941
-eye_slice_stop,power_mw,86.5392
-eye_slice_stop,setup_slack_ns,0.077243
-eye_slice_stop,synth_cells,25978
-eye_slice_stop,timed_endpoints,15352
-eye_slice_stop,wire_length_um,139034
+eye_slice_stop,power_mw,86.5493
+eye_slice_stop,setup_slack_ns,0.061316
+eye_slice_stop,synth_cells,26325
+eye_slice_stop,timed_endpoints,15358
+eye_slice_stop,wire_length_um,139553
 skomer_eye,bench_ui_per_kcycle,8000
 skomer_eye,cell_area_um2,6208.35
 skomer_eye,core_area_um2,126050
@@ -44,14 +44,14 @@ skomer_eye_stop,bench_ui_per_kcycle,8000
 skomer_eye_stop,cell_area_um2,6208.35
 skomer_eye_stop,core_area_um2,126050
 skomer_eye_stop,die_area_um2,127000
-skomer_eye_stop,eco_nets,41
+skomer_eye_stop,eco_nets,53
 skomer_eye_stop,excepted_endpoints,328
 skomer_eye_stop,exceptions,12
-skomer_eye_stop,hold_slack_ns,0.001427
+skomer_eye_stop,hold_slack_ns,0.001384
 skomer_eye_stop,max_delays_ns,12.941
 skomer_eye_stop,period_ns,0.941
-skomer_eye_stop,power_mw,719.184
-skomer_eye_stop,setup_slack_ns,0.019158
+skomer_eye_stop,power_mw,719.266
+skomer_eye_stop,setup_slack_ns,0.014313
 skomer_eye_stop,synth_cells,36777
 skomer_eye_stop,timed_endpoints,30992
-skomer_eye_stop,wire_length_um,510959
+skomer_eye_stop,wire_length_um,511154

@@ -264,4 +264,5 @@ old driver, so the buffer now drives the whole run along the spine, 170 to
 180 um of wire, which the weaker driver drove before. The table's slews are
 those at the far end of that wire. The mend is a second spare buffer half-way along each of those three nets, in the cluster
 under ``slice5`` for the two eastern ones and under ``slice1`` for the
-clearing tap, or a higher routing layer for them. It has not been built.
+clearing tap, or a higher routing layer for them. The record Sweep reads under
+the stop builds the first of these.

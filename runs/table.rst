@@ -369,3 +369,23 @@ parasitics. Area is the cell area, with the macros where the row says so.
      - not read
      - 6,208 um2 of cells
      - Sweep reads among updates
+   * - slice of revision stop, forwarding of written values, stop register in each bank
+     - 900c121
+     - GDS, sign-off
+     - +61.3 ps
+     - 0
+     - +8.0 ps at FF
+     - 0
+     - 0, 102 nets routed again
+     - 3,800 um2 of cells
+     - Sweep reads under the stop
+   * - top of revision stop, second buffer on three spine branches
+     - 900c121
+     - GDS, sign-off
+     - +14.3 ps
+     - 0
+     - +1.4 ps at FF
+     - 0
+     - 0, 53 nets routed again
+     - 6,208 um2 of cells
+     - Sweep reads under the stop
